@@ -1,0 +1,14 @@
+==========
+Khella-CPE
+==========
+
+Khella-CPE is the per-port context prefetch engine of a 400G SmartNIC, built
+in ASAP7 at 893 MHz as eight copies of one bank partition beside common top
+logic.
+
+.. toctree::
+   :maxdepth: 2
+
+   interface
+   plan
+   design_review

@@ -1,0 +1,720 @@
+===================
+Implementation plan
+===================
+
+``cpe`` is built as top logic at the west end of an 8:1 strip and eight
+copies of one hardened partition, ``cpe_bank``, placed in a row as
+``u_bank0`` (west) to ``u_bank7`` (east). Events go east to the banks on one
+bus, and the banks' requests come back west on eight lanes to the top, which
+issues them to the cache on the south edge. The queue heads from the
+scheduler enter at the north edge in the east quarter and reach the west end
+through a channel above the partitions. The ports and their rules are
+specified in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name or value
+   * - Top level
+     - ``cpe``
+   * - Partition
+     - ``cpe_bank``, instances ``u_bank0`` to ``u_bank7``
+   * - Clocks
+     - ``clk`` and ``reg_clk``, asynchronous to each other
+   * - Resets
+     - ``rst_n`` and ``reg_rst_n``, active low
+   * - Modes
+     - ``func`` and ``shift``
+   * - Request queue depth
+     - ``QUEUE_DEPTH`` = 32 entries a bank (16 to 48 accepted)
+   * - SRAM
+     - ``fakeregfile_128x64``, 1R1W, 128 x 64 bits, three a bank
+   * - Package
+     - ``cpe_pkg`` holds widths, codes, the hash and its inverse
+
+Top logic
+=========
+
+The top logic is one pipeline from the ports to the event bus, a return path,
+and the issue stage that collects the bank lanes.
+
+* Port registers. rx and db have a register and skid buffer at the west pins.
+  qh has one register stage at the qh pins, one cycle of bus west along the
+  north channel, and a skid buffer at the west end that covers the two-cycle
+  ready loop, so qh also sustains one event a cycle.
+* Merge. Round-robin over rx, db and qh, starting after the last winner, one
+  event a cycle.
+* Lookahead window. The ``ctx_id`` entries, oldest out, are compared in
+  parallel, each with a 5-bit age that counts ticks of a free-running 4-bit
+  prescaler and saturates at 31. An entry matches while its age is below
+  ``CTRL.window_life``.
+* Hash and dispatch. The hash is an XOR network of one cycle. Dispatch holds
+  an event credit count for each bank, at most the depth of the bank's event
+  FIFO, and sends an event only to
+  a bank with a credit. Otherwise it stalls, and every event behind waits.
+  Each count starts at 0 and the banks return their credits when their sweep
+  ends.
+* Return path. ``cr`` port register, hash of ``ctx_id`` for the tag, return
+  bus register. One return a cycle, never stalled.
+* Lane buffers. One buffer of ``LANE_DEPTH`` words for each bank lane,
+  holding the queue entries that the bank has shown, in queue order.
+* Select. A tournament over the eight buffer fronts picks the earliest. The
+  winner is popped into the select register and a take (one-hot bank and id)
+  goes out on the take bus in the same cycle. While the select register waits
+  for a prefetch credit, nothing else is popped.
+* Issue. When a credit is held, the selected word is restored to ``ctx_id`` by
+  the inverse hash and registered onto ``cq``.
+* Prefetch credit counter, 0 to 64.
+* Status lanes. Event credits go to the dispatch counts and outcome codes to
+  the counters.
+* Register block. Core-domain registers reached from ``reg_clk`` through the
+  four-phase handshake. The request and the acknowledge each cross through a
+  two-flop synchronizer, and ``reg_rdata`` crosses as data qualified by the
+  acknowledge.
+
+Bank
+====
+
+Each bank is a four-stage pipeline around its three SRAMs and its request
+queue.
+
+* B0. Registers for the event, return and take buses, each loaded when bit 0
+  of its one-hot bank field is set. Events go into the event FIFO, which is
+  bypassed when empty.
+* B1. Select a return before an event. An event is popped only when the
+  queue count plus the requests in B1 to B3 is below ``QUEUE_DEPTH``, so an
+  allocated way never loses its request. The set address goes to all three
+  SRAMs.
+* B2. Read-modify-write in the cycle after the read. Eight-way compare,
+  classify, victim choice, pin count and used bit update, write back, and
+  the request and outcome code. When the previous access was to the same
+  set, its result replaces the SRAM data, because the SRAM returns unknown
+  data for a row written in the same cycle.
+* B3. Sorted insert into the queue of ``QUEUE_DEPTH`` entries (id, kind, way,
+  set, tag, svc_time, flags). For slot *i*, *ahead[i]* is 1 when the slot is
+  empty or the new request is strictly earlier than its entry, and
+  *blocked[i]* is 1 when some entry at *i* or later is a prefetch of the same
+  set. The request goes into the first slot with *ahead* and not *blocked*,
+  and only the slots from there shift. A non-transitive compare near the wrap
+  can then misorder, but never drop or repeat an entry.
+* Ids. Each entry takes a 6-bit id from a free list of ``QUEUE_DEPTH`` + 8
+  ids, reused in FIFO order.
+* Take. A take for this bank removes the entry with its id, wherever it
+  stands, and frees the id. When a take and an insert fall in one cycle, the
+  removal goes first.
+* Status lane. A credit bit for each event popped from the FIFO, and an
+  outcome code (0 none, 1 no free way, 2 pin count at maximum, 3 fill
+  mismatch, 4 release mismatch, 5 in-flight hit).
+* Reset sweep. For 128 cycles after reset the bank writes every set invalid
+  with zero pin counts and used bits, takes no event or return, and then
+  returns its 8 event credits, one a cycle.
+
+Directory layout
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Contents of the row for one set
+   * - 0
+     - Ways 0 to 3, way *w* at bits [16(*w* mod 4)+15 : 16(*w* mod 4)]
+   * - 1
+     - Ways 4 to 7, placed in the same way
+   * - 2
+     - Pin count of way *w* at [6\ *w*\ +5 : 6\ *w*], used bits at [55:48],
+       [63:56] zero
+
+A way is ``{tag[13:0], state[1:0]}`` with state 0 invalid, 1 in flight and
+2 resident. State 3 is never written and reads as invalid.
+
+The SRAM is instantiated behind a wrapper and simulated with the project's
+own model, which has the Liberty pin names, overwrites under the bit mask,
+and returns unknown data for a read of a row written in the same cycle. The
+kit's model uses other pin names and ORs each write into the row.
+
+Heads, takes and epochs
+-----------------------
+
+A bank streams the front of its queue on its head lane, one entry a cycle,
+and keeps every entry until its take arrives. A shown count *s* says how many
+entries from the front have been sent in the current epoch.
+
+* Each cycle, when *s* is below both the queue count and ``LANE_DEPTH``, the
+  bank sends entry *s* with valid, the current epoch bit, its id and its
+  fields, and *s* goes up by one.
+* A removal at a position below *s* takes one from *s*.
+* An insert at a position below *s*, after any removal in the same cycle,
+  flips the epoch and sets *s* to 0, so the bank shows its queue again from
+  the front.
+
+At the top, a lane word whose epoch differs from the lane's current epoch
+flushes that lane buffer first and sets the new epoch. A lane word whose id
+matches a take sent on that lane in the last ``TAKE_FILTER`` cycles is
+discarded, because an entry shown again after an epoch flip may already have
+been taken.
+
+Partition ports
+===============
+
+All eight copies are identical and carry no position strap. Directions are
+seen from the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 7 8 37
+
+   * - Ports
+     - Width
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 1 each
+     - in
+     - north
+     - Clock, reset, scan
+   * - ``scan_out``
+     - 1
+     - out
+     - north
+     - Scan chain output
+   * - ``evt_w_bank[7:0]``, ``evt_w_set[6:0]``, ``evt_w_tag[13:0]``,
+       ``evt_w_svc[15:0]``, ``evt_w_flags[7:0]``
+     - 53
+     - in
+     - west
+     - Event bus, one-hot bank
+   * - ``ret_w_bank[7:0]``, ``ret_w_set[6:0]``, ``ret_w_way[2:0]``,
+       ``ret_w_tag[13:0]``, ``ret_w_op``
+     - 33
+     - in
+     - west
+     - Return bus, one-hot bank
+   * - ``take_w_bank[7:0]``, ``take_w_id[47:0]``
+     - 56
+     - in
+     - west
+     - Take bus, lane *k* id at [6\ *k*\ +5 : 6\ *k*]
+   * - ``evt_e_bank[6:0]`` and the event data fields
+     - 52
+     - out
+     - east
+     - Event bus onward
+   * - ``ret_e_bank[6:0]`` and the return data fields
+     - 32
+     - out
+     - east
+     - Return bus onward
+   * - ``take_e_bank[6:0]``, ``take_e_id[41:0]``
+     - 49
+     - out
+     - east
+     - Take bus onward
+   * - ``head_w_valid[7:0]``, ``head_w_epoch[7:0]``, ``head_w_id[47:0]``,
+       ``head_w_kind[7:0]``, ``head_w_way[23:0]``, ``head_w_set[55:0]``,
+       ``head_w_tag[111:0]``, ``head_w_svc[127:0]``, ``head_w_flags[63:0]``
+     - 456
+     - out
+     - west
+     - Head lanes, 57 bits a lane, own lane 0
+   * - ``stat_w_credit[7:0]``, ``stat_w_code[23:0]``
+     - 32
+     - out
+     - west
+     - Status lanes, 4 bits a lane, own lane 0
+   * - ``head_e_*``, the same fields for 7 lanes
+     - 399
+     - in
+     - east
+     - Head lanes from the east
+   * - ``stat_e_credit[6:0]``, ``stat_e_code[20:0]``
+     - 28
+     - in
+     - east
+     - Status lanes from the east
+
+Lane shifting
+-------------
+
+Position comes from the wiring alone. A partition takes bit 0 of every
+one-hot bank vector arriving from the west (and lane 0 of ``take_w_id``) and
+passes the remaining bits east one place down. It puts its own head and
+status on west lane 0 and passes east lane *k* to west lane *k* + 1. The data
+fields of the event and return buses pass through unchanged. Every
+feedthrough is a buffer chain with no register. The top ties the east inputs
+of ``u_bank7`` to 0, and the top bit of each one-hot vector and the top lane
+of ``take_w_id`` entering ``u_bank1`` to ``u_bank7``.
+
+Bus plan
+========
+
+Every bus crosses a partition as combinational feedthrough and takes one
+cycle from its launch register to its capture register in any placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 18 10 14 12 6
+
+   * - Bus
+     - Width at the west edge of ``u_bank0``
+     - Direction
+     - Partition ports
+     - Layers
+     - Stations
+     - Feedthroughs
+     - Cycles
+   * - Event
+     - 53
+     - west to east
+     - ``evt_w_*`` in, ``evt_e_*`` out
+     - M4, M6
+     - none
+     - combinational
+     - 1
+   * - Return
+     - 33
+     - west to east
+     - ``ret_w_*`` in, ``ret_e_*`` out
+     - M4, M6
+     - none
+     - combinational
+     - 1
+   * - Take
+     - 56
+     - west to east
+     - ``take_w_*`` in, ``take_e_*`` out
+     - M4, M6
+     - none
+     - combinational
+     - 1
+   * - Head lanes
+     - 456 (8 x 57)
+     - east to west
+     - ``head_e_*`` in, ``head_w_*`` out
+     - M4, M6
+     - none
+     - combinational
+     - 1
+   * - Status lanes
+     - 32 (8 x 4)
+     - east to west
+     - ``stat_e_*`` in, ``stat_w_*`` out
+     - M4, M6
+     - none
+     - combinational
+     - 1
+   * - Queue heads
+     - 50, in the north channel
+     - east to west
+     - none, top only
+     - M4, M6
+     - qh registers at the pins
+     - none
+     - 1
+   * - Clock, reset, scan
+     - 6 a partition
+     - north channel down
+     - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - M5, M7
+     - two reset flops in the channel
+     - none
+     - reset 3
+
+A west pin and the east pin that continues it sit at the same height and on
+the same layer, so each channel crossing is a straight wire. The fallback, if
+placed timing needs it, is a station in the channel between ``u_bank3`` and
+``u_bank4``, at one cycle each way for banks 4 to 7.
+
+Idle-engine latency
+===================
+
+Each row is one register stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - From the rx and db pins
+     - From the qh pins
+   * - 1
+     - Port register
+     - qh register at the pins
+   * - 2
+     - Merge
+     - qh bus west into the skid buffer
+   * - 3
+     - Window
+     - Merge
+   * - 4
+     - Hash and dispatch register
+     - Window
+   * - 5
+     - Event bus to the bank's B0 register
+     - Hash and dispatch register
+   * - 6
+     - B1, SRAM read
+     - Event bus
+   * - 7
+     - B2, read-modify-write
+     - B1
+   * - 8
+     - B3, sorted insert
+     - B2
+   * - 9
+     - Head register
+     - B3
+   * - 10
+     - Lane bus into the lane buffer
+     - Head register
+   * - 11
+     - Select, take sent
+     - Lane bus
+   * - 12
+     - Credit check, ``cq`` register
+     - Select
+   * - 13
+     -
+     - Credit check, ``cq`` register
+   * - Against the limit
+     - 12 of 17
+     - 13 of 20
+
+The spare cycles are for stations or stages that placed timing asks for. The
+fallback station adds one cycle each way for banks 4 to 7, which then take
+14 and 15 cycles.
+
+Partition port budgets
+======================
+
+One set of budgets holds in all eight placements. It comes from the worst
+placement, a bus launched in ``u_bank7`` or at the top that crosses seven
+partitions and eight channels. With a 90 ps launch, 10 ps a channel and
+55 ps a feedthrough at the slow corner this is 90 + 8 x 10 + 7 x 55 = 555 ps,
+and 583 ps with the 5% derate, which we round up to 600 ps. A launch that
+uses the whole 100 ps departure budget below arrives at 593 ps, still within
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Budget
+     - Value
+     - Corner
+   * - Latest arrival of any bus at a partition input or at the top, after
+       the clock
+     - 600 ps
+     - slow
+   * - Feedthrough, input pin to the output pin that continues it
+     - 55 ps
+     - slow
+   * - Latest departure of a bank's own outputs and of the top's bus
+       outputs, after the clock
+     - 100 ps
+     - slow
+   * - Earliest arrival at a partition input or at the top, after the clock
+     - 40 ps (estimate)
+     - fast
+
+Own outputs leave from LVT or SLVT flops at the pins. Feedthroughs use LVT or
+SLVT buffers on M6, or a single buffer, because a two-buffer RVT feedthrough
+on M4 takes about 80 ps. The hold minimum comes from ``u_bank0``, where a bus
+arrives one buffer and one channel after its launch (28 ps LVT clock to
+output and 12 ps buffer in the fast Liberty). It is replaced by the figure
+measured on the first placed ``u_bank0``.
+
+Floorplan
+=========
+
+* The die is 768 x 96 um. The top logic fills the west end at full height,
+  70 um wide.
+* A north channel 8 um tall runs the length of the strip above the
+  partitions. It holds the clock trunk, the qh registers and repeaters, the
+  reset pipeline, and the scan and test wires. M7 runs north-south and M8
+  and M9 carry power, so this channel is the top's only east-west path
+  outside the feedthroughs.
+* The partitions sit below it in one row, with 10 um channels between the top
+  logic and ``u_bank0``, between partitions, and east of ``u_bank7`` for the
+  tie cells. A channel is at most 12 um.
+* A partition is 76 x 88 um.
+* Inside a partition the three SRAMs stand side by side along the south edge
+  at the west end, in orientation R0 so that their pins face west, each with
+  a 5 um routing channel on its pin side. B1 and B2 sit north of them and
+  the queue fills the middle.
+* Partition pins. The bus pins use the west and east edges above the SRAMs
+  (y from 34 to 88 um), on M4 and M6. ``clk`` is centred on the north edge,
+  with the reset, scan and test pins beside it on M5.
+* Top pins. rx, db, the register port, ``rst_n``, ``reg_clk``,
+  ``reg_rst_n`` and the test pins on the west edge. ``cq_*`` and ``cr_*`` on
+  the south edge within the top logic (x up to 70 um). ``qh_*`` on the north
+  edge in the east quarter, above the east end of the north channel. ``clk``
+  on the north edge above the middle of the partition row.
+* Channel rows beside a macro are under 14 um long, so the flow places no
+  taps there, and the top floorplan script places taps in every channel row.
+
+Clocks and resets
+=================
+
+* ``clk`` runs in a balanced binary trunk in the north channel from the pin,
+  branching at the middle of the partition row, the quarters and the eighths.
+  Each eighth tap feeds one partition's ``clk`` pin at the centre of its north
+  edge, and a branch of matched delay feeds the top logic. The trunk buffers
+  are placed by script and CTS builds only the leaf trees. The top balances
+  each partition's insertion delay from its abstract.
+* ``reg_clk`` feeds only the register port side in the top logic.
+* Synchronizers, reset synchronizers (``cpe_reset_sync``) and clock gates are
+  behind wrappers. A clock gate opens on ``scan_en`` and during reset.
+* ``rst_n`` and ``reg_rst_n`` each have a synchronizer at the west end with
+  asynchronous assertion and synchronous release. The synchronizer flops
+  are the only non-scan flops. Every other flop has a synchronous reset or none.
+* The core reset goes through two pipeline flops in the north channel to
+  every partition's ``rst_n`` pin and is registered once more inside. The top
+  logic and the qh registers take their reset at the same depth, so the whole
+  core leaves reset in one cycle. The ready outputs and ``cq_valid`` are
+  gated by this last reset stage, so no port takes a transfer in the cycle
+  in which its logic enters reset.
+
+Power
+=====
+
+* Partition grid. M1 and M2 rails, M5 straps over the SRAMs' M4 supply pins,
+  and M6 straps as the partition's supply pins.
+* Top grid. M7 straps down onto the partitions' M6 pins, with M8 and M9
+  above, fed from a planned bump map on M9.
+* Partitions route signals up to M6, the top up to M7.
+* Static IR drop is shared out as 1.0% within a partition and 2.0% at the
+  top, 3% in all, with 1.5 mW for each SRAM.
+
+Scan
+====
+
+Every flop except the two in each reset synchronizer is a scan flop. The
+chains are stitched after synthesis by the project's own script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Flops
+     - Shift clock
+   * - 0 to 7
+     - ``u_bank0`` to ``u_bank7``, one chain each through the north edge
+     - ``clk``
+   * - 8
+     - Top logic on ``clk``
+     - ``clk``
+   * - 9
+     - Top logic on ``reg_clk``
+     - ``reg_clk``
+
+Main sizes and margins
+======================
+
+Figures in this section are estimates, except those read from the LEF and
+Liberty files, until the first synthesis and placement replace them.
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, estimate
+     - Cells, measured
+   * - ``cpe_bank``, each
+     - 22,000
+     -
+   * - ``cpe`` top logic
+     - 18,000
+     -
+   * - Whole block
+     - 194,000
+     -
+   * - Source
+     - requirements
+     - to be filled from the first synthesis
+
+Partition area
+--------------
+
+At 0.12 um\ :sup:`2` a cell, 22,000 cells take 2,640 um\ :sup:`2`. The three
+SRAMs take 3 x 8.36 x 33.6 = 843 um\ :sup:`2`. At 52% utilization this needs
+6,698 um\ :sup:`2`. We fix the height at 88 um (the SRAM height of 33.6 um
+plus a 54.4 um pin band) and take a width of 76 um, which gives
+6,688 um\ :sup:`2` at 52.1%.
+
+Strip
+-----
+
+The partition row is 8 x 76 um of partitions and 9 x 10 um of channels,
+698 um in all. The top logic needs about 45 um at 50% (2,160 um\ :sup:`2` of
+cells over 96 um). We make it 70 um, which brings the strip to 768 x 96 um,
+8.0:1, and leaves room for the 630 bus wires that turn in from ``u_bank0``
+and the 208 west pins.
+
+Pins against tracks
+-------------------
+
+The technology LEF gives a horizontal pitch of 48 nm on M4 and 64 nm on M6,
+and a vertical pitch of 48 nm on M5 and 64 nm on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length
+     - Tracks
+     - Used
+   * - Partition west
+     - 630
+     - 54.4 um
+     - 1,133 M4 + 850 M6
+     - 32%
+   * - Partition east
+     - 560
+     - 54.4 um
+     - 1,133 M4 + 850 M6
+     - 28%
+   * - Partition north
+     - 6
+     - 76 um
+     - 1,583 M5
+     - below 1%
+   * - Top west
+     - 208
+     - 96 um
+     - 2,000 M4 + 1,500 M6
+     - 6%
+   * - Top south, x up to 70 um
+     - 108
+     - 70 um
+     - 1,458 M5 + 1,093 M7
+     - 4%
+   * - Top north, east quarter
+     - 50
+     - 192 um
+     - 4,000 M5 + 3,000 M7
+     - 1%
+   * - North channel, east-west wires
+     - about 70
+     - 8 um
+     - 166 M4 + 125 M6
+     - 24%
+
+Even with a pin on every second track, the west edge of a partition uses 64%
+of the places. The 560 feedthroughs take 28% of the horizontal tracks in the
+band, and at one or two buffers each they add 560 to 1,120 cells a
+partition.
+
+B2 after the SRAM read
+----------------------
+
+The SRAM has a typical Liberty view only, with a read of 218 ps. We derate it
+by 10% for the slow corner. The logic is counted at about 30 ps a gate level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - Clock period
+     - 1119
+   * - Uncertainty
+     - 35
+   * - SRAM read, 218 ps + 10%
+     - 240
+   * - Forwarding select
+     - 30
+   * - Tag compare over eight ways
+     - 120
+   * - Classify
+     - 60
+   * - Victim choice
+     - 120
+   * - Pin count and used-bit update
+     - 150
+   * - Write data and request select
+     - 60
+   * - Wire to the SRAM pins
+     - 60
+   * - SRAM write setup (Liberty)
+     - 50
+   * - Left
+     - 194
+
+Event FIFO depth
+----------------
+
+The event credit loop is five cycles: dispatch register, event bus, FIFO pop
+with the credit bit registered, status lane to the top, count update. A bank
+fed one event a cycle needs five credits. The event FIFO holds 8, so a bank can
+spend three cycles on returns or wait for queue room before dispatch stops.
+
+Lane depth
+----------
+
+The take loop is five cycles: head register, lane bus into the lane buffer,
+select with the take register, take bus to the bank's take register, and the
+removal with its shown count update. A bank showing five entries ahead of
+their takes sends one request a cycle, as it must when every event goes to
+one bank. ``LANE_DEPTH`` = 6 adds one entry so that a removal a cycle late
+does not break the stream.
+
+Ids and the take filter
+-----------------------
+
+A take sent at cycle *k* removes its entry at *k* + 2. An epoch flip can show
+the entry again up to then, and that copy reaches the lane buffer by *k* + 3,
+so a ``TAKE_FILTER`` of 8 cycles covers it with room to spare. At most
+``QUEUE_DEPTH`` ids are live, so with a pool of ``QUEUE_DEPTH`` + 8 ids used
+in FIFO order a freed id waits behind at least 8 others. Since a bank makes
+at most one insert a cycle, the id comes back no earlier than *k* + 10 and
+reaches the top no earlier than *k* + 12, after the filter has dropped the
+take at *k* + 8. The pool of 56 at the largest ``QUEUE_DEPTH`` fits in 6 bits.
+
+Protocol models
+===============
+
+Two Murphi models, checked with rumur by ``make model`` (``murphi/run.sh``), come before the bank RTL. Each must end with no error within five minutes.
+
+The directory model (``murphi/directory.m``) holds one set of one bank with two ways, three contexts, a request queue of three entries with service times 0 to 2, two prefetch credits, the cache and the links between them. The messages are request words (prefetch or pin, with way), fills, releases and credit pulses, and a message that its receiver does not expect fails an assertion. Requests of another set only occupy queue slots and credits. One lone engine reset may fall anywhere, with the cache restart rule of the interface. We check that the cache never holds a context twice, never loads a pinned or loading way and never receives a word without a free slot, that every fill and release matches the directory, that directory pins cover cache pins, that credits are conserved, that no state is stuck, and that the engine can always drain with every credit back. Each access is one atomic step, which the pipeline model justifies.
+
+The pipeline model (``murphi/pipeline.m``) runs the bank cycle by cycle: a two-entry event FIFO, B1 select (a return before an event, and the room stall), the three SRAMs with unknown data for a read of a row written at the same edge, B2 with the directory update as specified, the forward register, B3 insert into a three-entry queue with takes, and the reset sweep. Set 0 takes events and returns on three tags. Set 1 takes only returns, so it stays empty and exposes a forward taken from the wrong set. In every B2 cycle we check that the row used equals the state after all earlier accesses, and at every insert that the queue has room.
+
+=========  =========  ===========  =====================
+Model      States     Rules fired  Time, four threads
+=========  =========  ===========  =====================
+directory  223,024    1,107,417    4 s
+pipeline   255,200    13,240,249   11 s
+=========  =========  ===========  =====================
+
+The models leave out the lookahead window, the hash, the other banks, the head lanes with their lane buffers, epochs and take filter (the top simply issues the queue head), the wrap of service times, pin counts above 2, and NRU victim choice in the directory model, where any invalid or unpinned resident way may be chosen so that every replacement order is covered. A pipeline run with events to both sets (10,484,266 states, 530 s) found no error but is too long for ``make model``.
+
+Each counterexample below comes from the committed model with one rule changed. Steps count rule firings after the start state.
+
+==========================================  =====  ==================================  ======================================
+Rule changed                                Steps  Failure                             Outcome
+==========================================  =====  ==================================  ======================================
+B3 sorts by service time only               16     cache loads a second copy           same-set rule in B3, test
+Same-set prefetch blocks its own slot only  17     cache loads a second copy           blocked at any distance, test
+Cache grants credits during the sweep       3      credits lost, engine stuck          grant after cr_ready rises, test
+Lone reset, cache not restarted             11     stale fill reaches swept directory  cr_ready low is a restart, test
+Credit counter refilled by reset            7      cache pins a way the engine frees   counter starts at 0, test
+Cache keeps a return waiting on cr_valid    11     stale fill reaches swept directory  waiting return is withdrawn, test
+No forward in B2                            5      B2 uses unknown SRAM data           forward, test
+Forward without the set compare             6      B2 uses the other set's row         set compare, test
+SRAM write registered one cycle after B2    6      B2 uses unknown SRAM data           write launched from B2
+Room check ignores the access in B2         14     queue overflow                      room rule counts B2 and B3
+==========================================  =====  ==================================  ======================================
+
+The models required these rules, which the interface states:
+
+- A prefetch carries the first pin, so the cache sends exactly one release for every prefetch word and every pin word, and sends the fill of a prefetch before any release of that way.
+- The cache takes request words in issue order and evicts the old context when it takes the prefetch.
+- When cr_ready falls, the cache also withdraws a return waiting on cr_valid. cr_ready rises only after the cache has restarted, which the minimum reset length ensures.
+- The SRAM write is launched from B2 at the edge of the next read, so one forward register holding the previous B2 result covers every hazard. It needs no reset, because B2 is empty throughout the sweep.
+- B1 pops an event only while the queue count plus the events in B2 and B3 is below QUEUE_DEPTH, whether or not they will make a request.
