@@ -1,0 +1,32 @@
+include = "signoff/cpe.limits.toml"
+design = "designs/cpe.json"
+patience = 4
+
+[files]
+synth = "build/cpe/results/asap7/cpe/base/1_2_yosys.v"
+odb = "build/cpe/results/asap7/cpe/base/6_final.odb"
+gds = "build/cpe/results/asap7/cpe/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "cpe_bank"
+lef = "build/cpe_bank/views/cpe_bank.lef"
+gds = "build/cpe_bank/results/asap7/cpe_bank/base/6_final.gds"
+lib = { slow = "build/cpe_bank/views/cpe_bank_slow.lib", typical = "build/cpe_bank/views/cpe_bank_typical.lib", fast = "build/cpe_bank/views/cpe_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpe_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out"]
+stage = "layout"
+reason = "the top's own chains are stitched after synthesis; their scan_out bits stand in the RTL tied low"
