@@ -6,6 +6,23 @@ synth = "build/cpe_bank/results/asap7/cpe_bank/base/1_2_yosys.v"
 odb = "build/cpe_bank/results/asap7/cpe_bank/base/6_final.odb"
 gds = "build/cpe_bank/results/asap7/cpe_bank/base/6_final.gds"
 
+# PORT BUDGETS
+# One set for all eight placements: bus inputs arrive by 600 ps, feedthrough
+# outputs leave 55 ps after their input, and the bank's own outputs 100 ps
+# after the clock; the SDC also takes the 35 ps setup uncertainty off each.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+input_ns = [0.025, 0.6]
+output_ns = [0.0, 0.429]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]

@@ -1,0 +1,43 @@
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# CHANNEL ROWS
+# tapcell can leave a short row beside a macro without any tap. Such a row gets one tap at
+# its middle, which covers a channel of up to 12 um.
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tapped {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+  }
+}
+
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  if {[dict exists $tapped [$box yMin]]} {
+    foreach x [dict get $tapped [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {$covered} continue
+
+  set site_width [[$row getSite] getWidth]
+  set middle [expr {[$box xMin] + ([$row getSiteCount] / 2) * $site_width}]
+  set tap [odb::dbInst_create $block $tap_master "channel_tap_$added"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $middle [$box yMin]
+  $tap setPlacementStatus FIRM
+  incr added
+}
+utl::info FLW 910 "$added taps added in channel rows"

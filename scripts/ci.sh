@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -n 3 "build/ci/$name.log"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# FUNCTION AT BOTH LEVELS
+step cpe_function signoff run signoff/cpe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/cpe-function
+step cpe_bank_function signoff run signoff/cpe_bank.toml --only lock,design,bench,mutants -j 8 --out build/signoff/cpe_bank-function
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+step cpe_bank_place make bank-place
+step cpe_bank_floorplan_targets make bank-check
+step cpe_bank_early signoff run signoff/cpe_bank.toml --early build/cpe_bank/results/asap7/cpe_bank/base/3_3_place_gp.odb --out build/signoff/cpe_bank-early
+
+# TOP CONSTRAINTS ON ITS NETLIST
+step cpe_synth make top-synth
+step cpe_early signoff run signoff/cpe.toml --early build/cpe/results/asap7/cpe/base/1_2_yosys.v --out build/signoff/cpe-early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
