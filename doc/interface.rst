@@ -715,8 +715,8 @@ Where requests meet
    * - Equal service times
      - In one bank, order of arrival. Across banks, the lower bank first.
    * - A request due earlier than words already shown to the top
-     - The bank shows its queue again from the front. At most three words
-       due later are issued before it, as given under Issue.
+     - The bank sends it to the top, which places it ahead of them. At most
+       three words due later are issued before it, as given under Issue.
    * - Prefetch credits at 0
      - One selected request waits and is the first word sent when a credit
        comes. Behind it the queues fill (QUEUE_DEPTH requests a bank), then

@@ -134,26 +134,92 @@ own model, which has the Liberty pin names, overwrites under the bit mask,
 and returns unknown data for a read of a row written in the same cycle. The
 kit's model uses other pin names and ORs each write into the row.
 
-Heads, takes and epochs
------------------------
+Heads, takes and placement
+--------------------------
 
-A bank streams the front of its queue on its head lane, one entry a cycle,
-and keeps every entry until its take arrives. A shown count *s* says how many
-entries from the front have been sent in the current epoch.
+A bank sends each queue entry to the top once, on its head lane, and keeps it
+until its take arrives. Every entry carries a shown flag, which moves with it
+when the queue shifts. The top keeps the entries it has been shown and not yet
+taken in its lane buffer, in queue order.
 
-* Each cycle, when *s* is below both the queue count and ``LANE_DEPTH``, the
-  bank sends entry *s* with valid, the current epoch bit, its id and its
-  fields, and *s* goes up by one.
-* A removal at a position below *s* takes one from *s*.
-* An insert at a position below *s*, after any removal in the same cycle,
-  flips the epoch and sets *s* to 0, so the bank shows its queue again from
-  the front.
+* Each cycle the bank sends the first entry that is not shown, if the top has
+  room for it. The top holds at most ``LANE_DEPTH`` entries that it has not
+  taken. The bank counts its shown entries less the takes it has already
+  seen, in its take register and on the take bus.
+* A word that has shown entries behind it in the queue is sent with
+  ``trim`` set. Its ``trim_id`` names the nearest shown entry ahead of it
+  that was not taken in the last two cycles, and the top puts the word
+  directly behind that entry. When there is no such entry, the word names
+  itself and goes to the front.
+* A word without ``trim`` goes behind every buffered entry.
 
-At the top, a lane word whose epoch differs from the lane's current epoch
-flushes that lane buffer first and sets the new epoch. A lane word whose id
-matches a take sent on that lane in the last ``TAKE_FILTER`` cycles is
-discarded, because an entry shown again after an epoch flip may already have
-been taken.
+At most two of the entries ahead of a word can have takes that the bank has
+seen but not yet applied, so the bank looks at three candidates. The entry
+popped in the cycle in which the word leaves the bank can still be named,
+since its take is not yet on the bus. The top therefore keeps, for each lane, the
+place of the entry it popped in the previous cycle. That place is the front,
+or the place behind the front when the word processed in the pop cycle went
+in front of the popped entry.
+
+When the top already holds ``LANE_DEPTH`` entries and a new entry is due ahead
+of shown ones, the bank sends it anyway. The top puts it in place and drops
+its newest entry, which is the bank's last shown entry. In the next cycle the
+bank clears that entry's shown flag, so it is sent again later. If the take
+bus shows a pop on that lane in that cycle, the top had room and dropped
+nothing, and the bank keeps the flag.
+
+The bank uses the take bus in the cycle it arrives, for the room count and
+through one 6-bit compare per candidate into the three-way choice of
+``trim_id``. Every count and shown flag is prepared from registers for both
+outcomes, and the bus only selects between them. The prepared signals are
+kept through synthesis, since the mapper does not know that the bus arrives
+at 600 ps and would otherwise merge it into the count and move logic.
+
+The lane buffer is a front register and a circular queue of ``LANE_DEPTH`` - 1
+entries. A word put in front pushes the old front into queue rank 0. A word
+put at queue rank *k* moves the entries from rank *k* on back by one slot.
+The id compare against the six buffered entries and the popped entry, and
+the slot moves, all work from the lane inputs and registers. The pop still
+only chooses between holding the front and taking queue rank 0 (or the new
+word when it goes to rank 0).
+
+The lane buffer is always an in-order subsequence of the bank queue, and it
+holds every shown entry that has not been taken. We argue this over the
+words in the order they arrive.
+
+* Entries of one bank never change their relative order, since the queue
+  only inserts and removes.
+* A word without ``trim`` has no shown entry behind it, so every buffered
+  entry is ahead of it.
+* A word with ``trim`` names *K*, and every shown entry between *K* and the
+  word has been taken. Every buffered entry behind *K* is therefore behind
+  the word, and every other one is ahead of it.
+* When *K* was popped in the previous cycle, *K* was the front then, so every
+  entry buffered at that time lies behind it. Only the word processed in the
+  pop cycle can have gone ahead of *K*, and the kept place accounts for it.
+* When the word names itself, every shown entry ahead of it has been taken,
+  so every buffered entry is behind it.
+* A full buffer drops its newest entry, which is the last shown one, and the
+  bank clears that flag in the next cycle.
+* No other entry is sent twice, so the top never has to discard a word.
+
+.. list-table:: Timing of a take and of a lane word
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - Top pops an entry and loads the take register
+     - *t*
+   * - Take on the bus. The bank counts it as room and does not name the entry
+     - *t* + 1
+   * - Take in the bank's take register. The entry is removed from the queue
+     - *t* + 2, gone from *t* + 3
+   * - Bank loads a word into its head register
+     - *x*
+   * - Word on the lane, placed in the lane buffer at the end of the cycle
+     - *x* + 1
+   * - Word can be selected at the front
+     - *x* + 2
 
 Partition ports
 ===============
@@ -192,11 +258,11 @@ seen from the partition.
      - in
      - west
      - Return bus, one-hot bank
-   * - ``take_w_bank[7:0]``, ``take_w_id[47:0]``
-     - 56
+   * - ``take_w_bank[7:0]``, ``take_w_id[5:0]``
+     - 14
      - in
      - west
-     - Take bus, lane *k* id at [6\ *k*\ +5 : 6\ *k*]
+     - Take bus, one-hot bank and the id of the taken entry
    * - ``evt_e_bank[6:0]`` and the event data fields
      - 52
      - out
@@ -207,25 +273,26 @@ seen from the partition.
      - out
      - east
      - Return bus onward
-   * - ``take_e_bank[6:0]``, ``take_e_id[41:0]``
-     - 49
+   * - ``take_e_bank[6:0]``, ``take_e_id[5:0]``
+     - 13
      - out
      - east
      - Take bus onward
-   * - ``head_w_valid[7:0]``, ``head_w_epoch[7:0]``, ``head_w_id[47:0]``,
-       ``head_w_kind[7:0]``, ``head_w_way[23:0]``, ``head_w_set[55:0]``,
-       ``head_w_tag[111:0]``, ``head_w_svc[127:0]``, ``head_w_flags[63:0]``
-     - 456
+   * - ``head_w_valid[7:0]``, ``head_w_trim[7:0]``, ``head_w_trim_id[47:0]``,
+       ``head_w_id[47:0]``, ``head_w_kind[7:0]``, ``head_w_way[23:0]``,
+       ``head_w_set[55:0]``, ``head_w_tag[111:0]``, ``head_w_svc[127:0]``,
+       ``head_w_flags[63:0]``
+     - 504
      - out
      - west
-     - Head lanes, 57 bits a lane, own lane 0
+     - Head lanes, 63 bits a lane, own lane 0
    * - ``stat_w_credit[7:0]``, ``stat_w_code[23:0]``
      - 32
      - out
      - west
      - Status lanes, 4 bits a lane, own lane 0
    * - ``head_e_*``, the same fields for 7 lanes
-     - 399
+     - 441
      - in
      - east
      - Head lanes from the east
@@ -239,13 +306,14 @@ Lane shifting
 -------------
 
 Position comes from the wiring alone. A partition takes bit 0 of every
-one-hot bank vector arriving from the west (and lane 0 of ``take_w_id``) and
-passes the remaining bits east one place down. It puts its own head and
-status on west lane 0 and passes east lane *k* to west lane *k* + 1. The data
-fields of the event and return buses pass through unchanged. Every
-feedthrough is a buffer chain with no register. The top ties the east inputs
-of ``u_bank7`` to 0, and the top bit of each one-hot vector and the top lane
-of ``take_w_id`` entering ``u_bank1`` to ``u_bank7``.
+one-hot bank vector arriving from the west and passes the remaining bits east
+one place down. It puts its own head and status on west lane 0 and passes
+east lane *k* to west lane *k* + 1. The data fields of the event, return and
+take buses pass through unchanged. Only one take leaves the top a cycle, so
+``take_w_id`` is a single id for whichever bank its one-hot bit selects.
+Every feedthrough is a buffer chain with no register. The top ties the east
+inputs of ``u_bank7`` to 0, and the top bit of each one-hot vector entering
+``u_bank1`` to ``u_bank7``.
 
 Bus plan
 ========
@@ -282,7 +350,7 @@ cycle from its launch register to its capture register in any placement.
      - combinational
      - 1
    * - Take
-     - 56
+     - 14
      - west to east
      - ``take_w_*`` in, ``take_e_*`` out
      - M4, M6
@@ -290,7 +358,7 @@ cycle from its launch register to its capture register in any placement.
      - combinational
      - 1
    * - Head lanes
-     - 456 (8 x 57)
+     - 504 (8 x 63)
      - east to west
      - ``head_e_*`` in, ``head_w_*`` out
      - M4, M6
@@ -552,7 +620,7 @@ Strip
 The partition row is 8 x 76 um of partitions and 9 x 10 um of channels,
 698 um in all. The top logic needs about 45 um at 50% (2,160 um\ :sup:`2` of
 cells over 96 um). We make it 70 um, which brings the strip to 768 x 96 um,
-8.0:1, and leaves room for the 630 bus wires that turn in from ``u_bank0``
+8.0:1, and leaves room for the 636 bus wires that turn in from ``u_bank0``
 and the 208 west pins.
 
 Pins against tracks
@@ -570,15 +638,15 @@ and a vertical pitch of 48 nm on M5 and 64 nm on M7.
      - Tracks
      - Used
    * - Partition west
-     - 630
+     - 636
      - 54.4 um
      - 1,133 M4 + 850 M6
      - 32%
    * - Partition east
-     - 560
+     - 566
      - 54.4 um
      - 1,133 M4 + 850 M6
-     - 28%
+     - 29%
    * - Partition north
      - 6
      - 76 um
@@ -606,8 +674,8 @@ and a vertical pitch of 48 nm on M5 and 64 nm on M7.
      - 24%
 
 Even with a pin on every second track, the west edge of a partition uses 64%
-of the places. The 560 feedthroughs take 28% of the horizontal tracks in the
-band, and at one or two buffers each they add 560 to 1,120 cells a
+of the places. The 566 feedthroughs take 29% of the horizontal tracks in the
+band, and at one or two buffers each they add 566 to 1,132 cells a
 partition.
 
 B2 after the SRAM read
@@ -657,24 +725,23 @@ spend three cycles on returns or wait for queue room before dispatch stops.
 Lane depth
 ----------
 
-The take loop is five cycles: head register, lane bus into the lane buffer,
-select with the take register, take bus to the bank's take register, and the
-removal with its shown count update. A bank showing five entries ahead of
-their takes sends one request a cycle, as it must when every event goes to
-one bank. ``LANE_DEPTH`` = 6 adds one entry so that a removal a cycle late
-does not break the stream.
+The take loop is three cycles. The top pops an entry at *t*, the bank sees
+the take on the bus at *t* + 1 and sends another word, and that word can be
+selected at *t* + 3. A bank whose lane buffer holds three entries therefore
+sends one request a cycle, as it must when every event goes to one bank.
+``LANE_DEPTH`` = 6 leaves room for entries due ahead of those already
+shown, and for a lane that fills while other banks win the selection.
 
-Ids and the take filter
------------------------
+Ids
+---
 
-A take sent at cycle *k* removes its entry at *k* + 2. An epoch flip can show
-the entry again up to then, and that copy reaches the lane buffer by *k* + 3,
-so a ``TAKE_FILTER`` of 8 cycles covers it with room to spare. At most
-``QUEUE_DEPTH`` ids are live, so with a pool of ``QUEUE_DEPTH`` + 8 ids used
-in FIFO order a freed id waits behind at least 8 others. Since a bank makes
-at most one insert a cycle, the id comes back no earlier than *k* + 10 and
-reaches the top no earlier than *k* + 12, after the filter has dropped the
-take at *k* + 8. The pool of 56 at the largest ``QUEUE_DEPTH`` fits in 6 bits.
+At most ``QUEUE_DEPTH`` ids are live, and the free list hands out a pool of
+``QUEUE_DEPTH`` + 8 ids in FIFO order, so a freed id waits behind at least 8
+others. The pool of 56 at the largest ``QUEUE_DEPTH`` fits in 6 bits. No entry
+is sent twice, so the top needs no filter for takes in flight. An id is freed
+when its entry is removed at *t* + 2, and by then the top holds no copy of
+it. The only place an old id is still compared is the kept place of the
+entry popped in the previous cycle, and that entry is still live then.
 
 Protocol models
 ===============
@@ -692,7 +759,7 @@ directory  223,024    1,107,417    4 s
 pipeline   255,200    13,240,249   11 s
 =========  =========  ===========  =====================
 
-The models leave out the lookahead window, the hash, the other banks, the head lanes with their lane buffers, epochs and take filter (the top simply issues the queue head), the wrap of service times, pin counts above 2, and NRU victim choice in the directory model, where any invalid or unpinned resident way may be chosen so that every replacement order is covered. A pipeline run with events to both sets (10,484,266 states, 530 s) found no error but is too long for ``make model``.
+The models leave out the lookahead window, the hash, the other banks, the head lanes with their lane buffers and the placement of lane words (the top simply issues the queue head), the wrap of service times, pin counts above 2, and NRU victim choice in the directory model, where any invalid or unpinned resident way may be chosen so that every replacement order is covered. A pipeline run with events to both sets (10,484,266 states, 530 s) found no error but is too long for ``make model``.
 
 Each counterexample below comes from the committed model with one rule changed. Steps count rule firings after the start state.
 
