@@ -6,7 +6,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # MODE
 # Scan enable is low in functional mode, so the flops capture their functional data.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode is off, so the clock gates follow their enables.
+# Test mode is off. The bank has no reset synchronizer, so nothing in it reads the pin.
 set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
@@ -20,8 +20,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # PORT DRIVE AND LOAD
-# The drivers outside are the top's bus buffers or a neighbour's feedthrough buffers, and
-# BUFx4 in RVT is the slowest of them.
+# The ports take the driver and load locked for the top's ports. The feedthrough buffers of a
+# neighbouring bank are stronger than this driver.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
@@ -74,8 +74,9 @@ set_input_delay {*}$core_clock -max 600 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 25 [get_ports rst_n]
 
 # SCAN PORTS
-# Both scan ports hold the bus budgets in functional mode too, since the
-# chain's last flop drives scan_out whatever the mode.
+# scan_in enters on the bus budget. scan_out only passes through the top to its own scan_out
+# pin, which functional mode does not time, so it takes the feedthrough budget instead of the
+# 100 ps of a bank flop.
 set_input_delay {*}$core_clock -max 600 [get_ports scan_in]
 set_input_delay {*}$core_clock -min 25 [get_ports scan_in]
 set_output_delay {*}$core_clock -max [expr {1119 - 35 - 655}] [get_ports scan_out]

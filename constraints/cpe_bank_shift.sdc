@@ -4,9 +4,10 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Scan enable is high while the chain shifts, so every flop takes its scan input.
+# Scan enable is high while the chain shifts, so every flop takes its scan input and every
+# clock gate stays open.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode is on through the whole test, which holds every clock gate open.
+# Test mode is on for the whole test. Nothing in the bank reads the pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -39,7 +39,7 @@ named as in the testbench, and ``make model`` runs the Murphi models.
      - Set, tag, service time, flags and way fill the 48 bits of a lane, so a
        prefetch cannot be told from a pin.
      - medium
-     - A lane carries valid, epoch, id and kind beside the 48 bits.
+     - A lane carries valid, trim, trim id, id and kind beside the 48 bits.
      - workload, directory
    * - F4
      - A release that finds pin count 0 in ``u_bank6`` is seen in B2, but no
@@ -128,8 +128,11 @@ named as in the testbench, and ``make model`` runs the Murphi models.
        arrives in bank 3 and waits behind A, and the top issues up to 224
        requests of other banks before A and only then B.
      - medium
-     - An insert ahead of the shown entries flips the lane's epoch. The top
-       flushes the lane and the bank shows its queue again from the front.
+     - A request that lands ahead of shown entries is sent at once with the
+       id of the shown entry it goes behind, and the top inserts it there in
+       the lane buffer. A first version flushed the lane instead, which cost
+       a third of one bank's rate with service times out of order (skew run,
+       652 permille), so the lane now places each entry once.
      - order
    * - R6
      - All ways of X's set are pinned, so X's event passes the window and is

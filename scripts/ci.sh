@@ -28,11 +28,11 @@ step cpe_bank_function signoff run signoff/cpe_bank.toml --only lock,design,benc
 # PARTITION THROUGH GLOBAL PLACEMENT
 step cpe_bank_place make bank-place
 step cpe_bank_floorplan_targets make bank-check
-step cpe_bank_early signoff run signoff/cpe_bank.toml --early build/cpe_bank/results/asap7/cpe_bank/base/3_3_place_gp.odb --out build/signoff/cpe_bank-early
+step cpe_bank_early signoff run signoff/cpe_bank.toml --early build/cpe_bank/placed.odb --out build/signoff/cpe_bank-early
 
 # TOP CONSTRAINTS ON ITS NETLIST
 step cpe_synth make top-synth
-step cpe_early signoff run signoff/cpe.toml --early build/cpe/results/asap7/cpe/base/1_2_yosys.v --out build/signoff/cpe-early
+step cpe_early signoff run signoff/cpe.toml --early build/cpe/synth.v --out build/signoff/cpe-early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -13,9 +13,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "cpe_bank"
-lef = "build/cpe_bank/views/cpe_bank.lef"
+lef = "build/cpe/abstract/cpe_bank.lef"
 gds = "build/cpe_bank/results/asap7/cpe_bank/base/6_final.gds"
-lib = { slow = "build/cpe_bank/views/cpe_bank_slow.lib", typical = "build/cpe_bank/views/cpe_bank_typical.lib", fast = "build/cpe_bank/views/cpe_bank_fast.lib" }
+lib = { slow = "build/cpe/abstract/cpe_bank_slow.lib", fast = "build/cpe/abstract/cpe_bank_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -67,57 +67,76 @@ set queue_head_pins [pins_matching {qh_valid qh_data* qh_ready}]
 place_row $queue_head_pins north [expr {0.75 * $die_width}] [expr {$die_width - $edge_margin}] M5
 
 # QUEUE-HEAD STATION
-# Each qh port register is fenced into the north channel under its own pin, so that the
-# station stays at the pins instead of drifting west towards the FIFO it feeds.
+# The qh port registers are fenced into the top rows of the north channel under their pins, in
+# groups of ten neighbouring pins, so that the station stays at the pins instead of drifting
+# west towards the FIFO it feeds. The fences are short, because the placer keeps every other
+# cell out of them and the rows below carry the qh bus repeaters. One fence per pin stopped
+# the global placer at a quarter of its usual iterations, with the logic spread over the die.
+# The register of a qh pin is the nearest station flop in the fan-out of an input pin or in
+# the fan-in of an output pin.
 proc station_registers {port} {
-  set block [ord::get_db_block]
-  set found {}
-  set nets [list [[$block findBTerm $port] getNet]]
-  for {set hop 0} {$hop < 2} {incr hop} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set toward [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
+  set away [expr {$toward eq "INPUT" ? "OUTPUT" : "INPUT"}]
+  set nets [list [$bterm getNet]]
+  for {set hop 0} {$hop < 4} {incr hop} {
+    set found {}
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne $toward} continue
         set inst [$iterm getInst]
-        if {![string match "u_qh_station/*" [$inst getName]]} continue
         if {[[$inst getMaster] isSequential]} {
-          lappend found $inst
-        } else {
-          foreach output [$inst getITerms] {
-            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
+          if {[string match "u_qh_station/*" [$inst getName]]} {
+            lappend found $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getIoType] eq $away && [$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+            lappend next [$other getNet]
           }
         }
       }
     }
-    set nets $next
+    if {[llength $found]} {
+      return [lsort -unique $found]
+    }
+    set nets [lsort -unique $next]
   }
-  return [lsort -unique $found]
+  return {}
 }
 
-set channel_bottom [expr {[lindex [[$block findInst u_bank0] getLocation] 1] + [[[$block findInst u_bank0] getMaster] getHeight]}]
-set channel_top [[$block getCoreArea] yMax]
-set half_pitch [expr {round(0.5 * (0.25 * $die_width - $edge_margin) / ([llength $queue_head_pins] - 1) * $dbu)}]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set fence_top [$core yMax]
+set fence_bottom [expr {$fence_top - 3 * [$site getHeight]}]
+set pins_per_fence 10
+
 set fenced 0
-set index 0
-foreach port $queue_head_pins {
+for {set first 0} {$first < [llength $queue_head_pins]} {incr first $pins_per_fence} {
+  set ports [lrange $queue_head_pins $first [expr {$first + $pins_per_fence - 1}]]
   set registers {}
-  foreach inst [station_registers $port] {
-    if {[$inst getGroup] eq "NULL"} {
-      lappend registers $inst
+  foreach port $ports {
+    foreach inst [station_registers $port] {
+      if {[$inst getGroup] eq "NULL"} {
+        lappend registers $inst
+      }
     }
   }
-  if {![llength $registers]} continue
 
-  set pin_x [[[$block findBTerm $port] getBBox] xCenter]
+  set left [[[$block findBTerm [lindex $ports 0]] getBBox] xMin]
+  set right [[[$block findBTerm [lindex $ports end]] getBBox] xMax]
+  set left [expr {max($left - [$site getWidth] * 20, [$core xMin])}]
+  set right [expr {min($right + [$site getWidth] * 20, [$core xMax])}]
+  set index [expr {$first / $pins_per_fence}]
   set region [odb::dbRegion_create $block "qh_station_$index"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {$pin_x - $half_pitch}] $channel_bottom [expr {$pin_x + $half_pitch}] $channel_top
+  odb::dbBox_create $region $left $fence_bottom $right $fence_top
   set group [odb::dbGroup_create $region "qh_station_$index"]
   foreach inst $registers {
     $group addInst $inst
     incr fenced
   }
-  incr index
 }
 utl::info FLW 905 "$fenced qh station registers fenced under their pins"

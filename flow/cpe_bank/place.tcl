@@ -3,6 +3,7 @@ set db [ord::get_db]
 set core [$block getCoreArea]
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 
+# SCAN CHAIN
 source [file join [file dirname [info script]] scan.tcl]
 
 # FEEDTHROUGH BUFFERS

@@ -43,5 +43,5 @@ $(BANK_BUILD)/placed.odb: $(BANK_BUILD)/floorplan.odb $(STAMPS)/bank_place.sha
 
 # FLOORPLAN AND SCAN TARGETS
 bank-check: $(BANK_BUILD)/placed.odb
-	openroad -no_init -no_splash -exit -threads 4 -log $(BANK_BUILD)/check_floorplan.log \
-	  scripts/check_floorplan.tcl $(BANK_BUILD)/placed.odb
+	CHECK_DB=$(BANK_BUILD)/placed.odb openroad -no_init -no_splash -exit -threads 4 \
+	  -log $(BANK_BUILD)/check_floorplan.log scripts/check_floorplan.tcl

@@ -37,9 +37,9 @@ if {$swapped} {
 # Once the flops have places, one chain is stitched through them in columns 3 um wide. It runs
 # from the middle of the north edge west through the north half, east through the south half and
 # back west through the north half, so that no link crosses the block and the last flop is next
-# to scan_out, where the port keeps the output budget of a bank flop. Each column is taken from
-# the end nearer the previous flop, and the last one runs north towards the pin. Each flop's QN
-# drives the next SI, so the data is inverted at every stage.
+# to scan_out. Each column is taken from the end nearer the previous flop, and the last one runs
+# north towards the pin. Each flop's QN drives the next SI, so the data is inverted at every
+# stage.
 set die_middle [ord::dbu_to_microns [expr {[[$block getDieArea] yMax] / 2}]]
 set port_box [[lindex [[$block findBTerm scan_out] getBPins] 0] getBBox]
 set last_column [expr {int([ord::dbu_to_microns [$port_box xMin]] / 3.0)}]
