@@ -142,3 +142,66 @@ named as in the testbench, and ``make model`` runs the Murphi models.
      - medium
      - Window entries expire after ``CTRL.window_life`` ticks of 16 cycles.
      - window
+
+Head-lane revision
+==================
+
+The head-lane protocol changed after R3 and R5 (each entry placed once in the
+lane buffer, a single broadcast take id), so it was worked again against the
+plan and the interface alone, by hand and with a throwaway cycle model of one
+bank queue and one lane buffer (12,000 runs of 800 cycles, no failure). These
+rows are what that pass found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the fallback station between ``u_bank3`` and ``u_bank4``, a bank
+       behind it sees a take one cycle later. Bank 5 pops P at *t* and Q at
+       *t* + 1, and its next word W names P, which the top no longer holds
+       nor keeps as the last pop. W is then either lost or put ahead of the
+       prefetch X of the same set, and a context is fetched twice.
+     - medium
+     - The take bus and the head lanes carry no station. A station there
+       needs the top to keep the places of one more pop and the lane depth
+       derived from the longer loop.
+     - plan (bus plan)
+   * - L2
+     - A word that goes in front of the lane buffer in the cycle the front is
+       popped. Read literally, the plan either pushes the popped front back
+       (issued twice) or takes rank 0 (the new word lost).
+     - medium
+     - When the front is popped, a word put in front becomes the front and
+       rank 0 is left alone.
+     - skew, order
+   * - L3
+     - "The top drops its newest entry" on a full lane. With insertion in
+       the middle, the entry that arrived last need not be the tail, and
+       dropping it loses one request and repeats another.
+     - low
+     - The top drops its tail entry, which is the one the bank clears.
+     - skew
+   * - L4
+     - The tie rule across banks ("the lower bank first") is stated for the
+       bank queues, but selection is among lane-buffer fronts one to three
+       cycles later, so a tied request of a higher bank that arrived first is
+       issued first.
+     - medium
+     - The tie rule holds only among fronts that meet in one selection, and
+       the bound on later words issued counts tied words of higher banks.
+     - order
+   * - L5
+     - Rules needed to decide cases were unstated: a drop must happen even
+       when the front is popped in that cycle, a cleared shown flag counts in
+       the cycle the take is seen, the take register is invalid in a cycle
+       with no take for its bank, an unmatched trim id cannot occur, and the
+       same-set order holds across a service-time wrap.
+     - low
+     - Each rule is stated in the plan.
+     - skew, order, directory

@@ -581,7 +581,9 @@ Main sizes and margins
 ======================
 
 Figures in this section are estimates, except those read from the LEF and
-Liberty files, until the first synthesis and placement replace them.
+Liberty files and the measured column below. The measured counts come from
+the flow's synthesis at the slow corner (``make bank-synth`` and
+``make top-synth`` at commit e401309), standard cells including buffers.
 
 Cell counts
 -----------
@@ -592,18 +594,29 @@ Cell counts
    * - Level
      - Cells, estimate
      - Cells, measured
+     - Area, measured (um2)
    * - ``cpe_bank``, each
      - 22,000
-     -
+     - 23,875 (20,843 without buffers)
+     - 2,962
    * - ``cpe`` top logic
      - 18,000
-     -
+     - 30,180
+     - 3,999
    * - Whole block
      - 194,000
-     -
-   * - Source
-     - requirements
-     - to be filled from the first synthesis
+     - 221,180
+     - 27,695
+
+``QUEUE_DEPTH`` stays at 32. A generic synthesis of the partition (Yosys
+``synth``, before the head-lane revision) gave 15,583 cells at 32 entries and
+21,721 at 48, so 16 entries move the mapped count by roughly 9,000 cells
+(an estimate by proportion), and 32 is the depth nearest the estimate of
+22,000. The top logic is 68% over its
+estimate with its function complete. Most of the difference is the issue
+stage, whose eight lane buffers (six entries of 63 bits each) hold about
+2,700 flops, and the register block with its 32-bit counters. Nothing was
+added or cut to reach a size.
 
 Partition area
 --------------

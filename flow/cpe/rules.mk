@@ -26,7 +26,7 @@ $(CPE_BUILD)/synth.v: $(STAMPS)/cpe_synth.sha
 # PARTITION ABSTRACT
 # Each Liberty corner is written in a session of its own, because with both corners loaded the
 # fast view takes the slow clock-to-output delays. The libraries are the partition flow's own.
-CPE_BANK_DB ?= $(BUILD)/cpe_bank/placed.odb
+CPE_BANK_DB ?= $(BUILD)/cpe_bank/repaired.odb
 CPE_BANK_SDC ?= constraints/cpe_bank_func.sdc
 CPE_BANK_LIBS = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/cpe_bank/config.mk print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //'
@@ -35,7 +35,7 @@ $(eval $(call stamp,cpe_abstract,$(CPE_BANK_DB) $(CPE_BANK_SDC) flow/cpe/abstrac
 
 top-abstract: $(CPE_ABSTRACT)/cpe_bank.lef
 
-$(CPE_ABSTRACT)/cpe_bank.lef: $(STAMPS)/cpe_abstract.sha
+$(CPE_ABSTRACT)/cpe_bank.lef: $(CPE_BANK_DB) $(STAMPS)/cpe_abstract.sha
 	mkdir -p $(CPE_ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$$($(call CPE_BANK_LIBS,SLOW))" \
 	  PARTITION_DB=$(CPE_BANK_DB) PARTITION_SDC=$(CPE_BANK_SDC) ABSTRACT_DIR=$(CPE_ABSTRACT) \

@@ -12,7 +12,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(BANK_DONT_USE)"
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-repair
 
 # SYNTHESIS
 $(eval $(call stamp,bank_synth,rtl/cpe_pkg.sv $(wildcard rtl/cpe_bank*.sv) rtl/cpe_sram_128x64.sv rtl/cpe_clock_gate.sv constraints/cpe_bank_func.sdc flow/cpe_bank/config.mk))
@@ -45,3 +45,12 @@ $(BANK_BUILD)/placed.odb: $(BANK_BUILD)/floorplan.odb $(STAMPS)/bank_place.sha
 bank-check: $(BANK_BUILD)/placed.odb
 	CHECK_DB=$(BANK_BUILD)/placed.odb openroad -no_init -no_splash -exit -threads 4 \
 	  -log $(BANK_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+# PLACED TIMING
+# Repair and legalization on the global placement, as the measured placed figure and the
+# database that the top's abstract is written from.
+bank-repair: $(BANK_BUILD)/repaired.odb
+
+$(BANK_BUILD)/repaired.odb: $(BANK_BUILD)/placed.odb
+	PLACE_DB=$< PLACE_SDC=constraints/cpe_bank_func.sdc PLACE_OUT=$@ \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BANK_BUILD)/repair.log flow/common/place_repair.tcl
