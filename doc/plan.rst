@@ -60,9 +60,9 @@ and the issue stage that collects the bank lanes.
 * Lane buffers. One buffer of ``LANE_DEPTH`` words for each bank lane,
   holding the queue entries that the bank has shown, in queue order.
 * Select. A tournament over the eight buffer fronts picks the earliest. The
-  winner is popped into the select register and a take (one-hot bank and id)
-  goes out on the take bus in the same cycle. While the select register waits
-  for a prefetch credit, nothing else is popped.
+  winner is popped into the select register, and its take (one-hot bank and
+  id) is loaded into the take register at the same edge. While the select
+  register waits for a prefetch credit, nothing else is popped.
 * Issue. When a credit is held, the selected word is restored to ``ctx_id`` by
   the inverse hash and registered onto ``cq``.
 * Prefetch credit counter, 0 to 64.
@@ -79,8 +79,9 @@ Bank
 Each bank is a four-stage pipeline around its three SRAMs and its request
 queue.
 
-* B0. Registers for the event, return and take buses, each loaded when bit 0
-  of its one-hot bank field is set. Events go into the event FIFO, which is
+* B0. Registers for the event, return and take buses. The event and return
+  registers load when bit 0 of their one-hot bank field is set, and the take
+  register loads every cycle. Events go into the event FIFO, which is
   bypassed when empty.
 * B1. Select a return before an event. An event is popped only when the
   queue count plus the requests in B1 to B3 is below ``QUEUE_DEPTH``, so an
@@ -142,46 +143,83 @@ until its take arrives. Every entry carries a shown flag, which moves with it
 when the queue shifts. The top keeps the entries it has been shown and not yet
 taken in its lane buffer, in queue order.
 
+The take bus is registered in B0 like the other buses. Each take pin drives
+its feedthrough buffer and one flop, with no reset or enable in front of it,
+and the bank reads only the registered copy. A take therefore reaches the bank
+two cycles after its pop, and the top keeps what the bank cannot know yet.
+
 * Each cycle the bank sends the first entry that is not shown, if the top has
-  room for it. The top holds at most ``LANE_DEPTH`` entries that it has not
-  taken. The bank counts its shown entries less the takes it has already
-  seen, in its take register and on the take bus.
+  room for it. The bank counts its shown entries less the one whose take is
+  in its take register, and there is room while the count is below
+  ``LANE_DEPTH``. The count still includes the entries popped in the last two
+  cycles, so when the word arrives the top may hold up to two fewer.
 * A word that has shown entries behind it in the queue is sent with
-  ``trim`` set. Its ``trim_id`` names the nearest shown entry ahead of it
-  that was not taken in the last two cycles, and the top puts the word
-  directly behind that entry. When there is no such entry, the word names
-  itself and goes to the front.
+  ``trim`` set. Its ``trim_id`` names the nearest shown entry ahead of it,
+  passing over the entry in the take register, and the top puts the word
+  directly behind the named entry. When there is no such entry, the word
+  names itself and goes to the front.
 * A word without ``trim`` goes behind every buffered entry.
 
-At most two of the entries ahead of a word can have takes that the bank has
-seen but not yet applied, so the bank looks at three candidates. The entry
-popped in the cycle in which the word leaves the bank can still be named,
-since its take is not yet on the bus. The top therefore keeps, for each lane, the
-place of the entry it popped in the previous cycle. That place is the front,
-or the place behind the front when the word processed in the pop cycle went
-in front of the popped entry.
+Only one take a cycle reaches a bank, so the bank looks at two candidates.
+It names the shown entry directly ahead of the word, or the one ahead of that
+when the first is in the take register.
 
-When the top already holds ``LANE_DEPTH`` entries and a new entry is due ahead
-of shown ones, the bank sends it anyway. The top puts it in place and drops
-its newest entry, which is the bank's last shown entry. In the next cycle the
-bank clears that entry's shown flag, so it is sent again later. If the take
-bus shows a pop on that lane in that cycle, the top had room and dropped
-nothing, and the bank keeps the flag.
+We follow a word that the bank chooses in cycle *x* and the top places in
+cycle *x* + 1.
 
-The bank uses the take bus in the cycle it arrives, for the room count and
-through one 6-bit compare per candidate into the three-way choice of
-``trim_id``. Every count and shown flag is prepared from registers for both
-outcomes, and the bus only selects between them. The prepared signals are
-kept through synthesis, since the mapper does not know that the bus arrives
-at 600 ps and would otherwise merge it into the count and move logic.
+* Entries popped at *x* - 3 or earlier have left the queue, and the one
+  popped at *x* - 2 is in the take register and is passed over.
+* Entries popped at *x* - 1 and *x* can still be named. The top keeps both,
+  for each lane, as the recent and the older popped entry.
+* The entry popped at *x* + 1 is the front while the word is placed, and a
+  word that names it becomes the new front.
+
+For each kept entry the top records how many live entries lie ahead of it in
+queue order, 0 or 1 for the recent one and 0 to 2 for the older one, and
+which of the two comes first. A word that names a kept entry goes to that
+place, which is the front, the place behind the front, or the place behind
+queue rank 0. At the end of every cycle:
+
+* The popped front becomes the recent entry. The word of that cycle is ahead
+  of it when the word went in front.
+* The recent entry becomes the older one. Its count gains the word of that
+  cycle when the word went ahead of it, and loses the front when the front
+  was ahead of it and was popped.
+* The new recent entry comes first when the old recent entry had a live entry
+  ahead of it, because that entry was the front that was popped.
+
+A word goes ahead of the recent entry when it names no held or kept entry,
+when it names the front and the front is ahead of the recent entry, or when
+it names the older entry and the older entry comes first. The older entry
+comes first when its count is lower, or when the counts are equal and the
+recent entry does not come first.
+
+When the count is at ``LANE_DEPTH`` and a new entry is due ahead of shown
+ones, the bank sends it anyway and clears the shown flag of its last shown
+entry in the same cycle, so that entry is sent again later. The top can work
+out the count that the bank used, so no answer from the top is needed.
+
+* At its choice in cycle *x*, the bank counts every word sent up to *x* - 1,
+  less the words it took back and the entries popped up to *x* - 2.
+* When the word arrives at *x* + 1, the top holds every word sent up to
+  *x* - 1, less the words it dropped and the entries popped up to *x*.
+* Drops and withdrawals pair up, so the bank's count is the number of
+  buffered entries plus the pops of *x* - 1 and *x*.
+
+A word with ``trim`` that arrives at that full count makes the top drop its
+newest entry. That entry is the bank's last shown one. Had it been popped in
+the last three cycles, every other counted entry would lie ahead of it and
+have been placed in the pop cycle or later, which allows at most three, fewer
+than ``LANE_DEPTH``. The top holds no more than the bank counts, so the buffer
+never overflows.
 
 The lane buffer is a front register and a circular queue of ``LANE_DEPTH`` - 1
 entries. A word put in front pushes the old front into queue rank 0. A word
 put at queue rank *k* moves the entries from rank *k* on back by one slot.
-The id compare against the six buffered entries and the popped entry, and
-the slot moves, all work from the lane inputs and registers. The pop still
-only chooses between holding the front and taking queue rank 0 (or the new
-word when it goes to rank 0).
+The id compares against the six buffered entries and the two kept entries,
+and the slot moves, all work from the lane inputs and registers. The pop
+still only chooses between holding the front and taking queue rank 0 (or the
+new word when it goes to rank 0).
 
 The lane buffer is always an in-order subsequence of the bank queue, and it
 holds every shown entry that has not been taken. We argue this over the
@@ -194,13 +232,14 @@ words in the order they arrive.
 * A word with ``trim`` names *K*, and every shown entry between *K* and the
   word has been taken. Every buffered entry behind *K* is therefore behind
   the word, and every other one is ahead of it.
-* When *K* was popped in the previous cycle, *K* was the front then, so every
-  entry buffered at that time lies behind it. Only the word processed in the
-  pop cycle can have gone ahead of *K*, and the kept place accounts for it.
+* When *K* was popped in one of the two previous cycles, *K* was the front
+  then, so every entry buffered at that time lies behind it. Only the words
+  placed since can have gone ahead of *K*, and the kept count says how many
+  of them are still held.
 * When the word names itself, every shown entry ahead of it has been taken,
   so every buffered entry is behind it.
-* A full buffer drops its newest entry, which is the last shown one, and the
-  bank clears that flag in the next cycle.
+* A word sent at the full count makes the top drop its newest entry, which is
+  the last shown one, and the bank clears that flag in the same cycle.
 * No other entry is sent twice, so the top never has to discard a word.
 
 .. list-table:: Timing of a take and of a lane word
@@ -210,9 +249,12 @@ words in the order they arrive.
      - Cycle
    * - Top pops an entry and loads the take register
      - *t*
-   * - Take on the bus. The bank counts it as room and does not name the entry
+   * - Take on the bus
      - *t* + 1
-   * - Take in the bank's take register. The entry is removed from the queue
+   * - Top keeps the popped entry for words that name it
+     - *t* + 1 and *t* + 2
+   * - Take in the bank's take register. The bank counts it as room, stops
+       naming the entry and removes it from the queue
      - *t* + 2, gone from *t* + 3
    * - Bank loads a word into its head register
      - *x*
@@ -738,12 +780,17 @@ spend three cycles on returns or wait for queue room before dispatch stops.
 Lane depth
 ----------
 
-The take loop is three cycles. The top pops an entry at *t*, the bank sees
-the take on the bus at *t* + 1 and sends another word, and that word can be
-selected at *t* + 3. A bank whose lane buffer holds three entries therefore
-sends one request a cycle, as it must when every event goes to one bank.
-``LANE_DEPTH`` = 6 leaves room for entries due ahead of those already
-shown, and for a lane that fills while other banks win the selection.
+The take loop is four cycles. The top pops an entry at *t*, the bank sees the
+take in its take register at *t* + 2 and sends another word, and that word is
+on the lane at *t* + 3 and can be selected at *t* + 4. An entry is counted from
+the cycle after it is sent until its take reaches the take register, which
+is three choices when it is popped as soon as it can be. With one pop a
+cycle the bank therefore counts three entries, the word on the lane and the
+two popped entries whose takes are on the way, while the buffer itself holds
+one. A bank sends one request a cycle, as it must when every event goes to
+one bank, when ``LANE_DEPTH`` is at least 4. ``LANE_DEPTH`` = 6 is kept and
+leaves room for entries due ahead of those already shown, and for a lane
+that fills while other banks win the selection.
 
 Ids
 ---
@@ -752,9 +799,10 @@ At most ``QUEUE_DEPTH`` ids are live, and the free list hands out a pool of
 ``QUEUE_DEPTH`` + 8 ids in FIFO order, so a freed id waits behind at least 8
 others. The pool of 56 at the largest ``QUEUE_DEPTH`` fits in 6 bits. No entry
 is sent twice, so the top needs no filter for takes in flight. An id is freed
-when its entry is removed at *t* + 2, and by then the top holds no copy of
-it. The only place an old id is still compared is the kept place of the
-entry popped in the previous cycle, and that entry is still live then.
+when its entry is removed at the end of *t* + 2, and by then the top holds no
+copy of it. The only places an old id is still compared are the two kept
+entries, in cycles *t* + 1 and *t* + 2, and the entry is still live in its
+bank then.
 
 Protocol models
 ===============

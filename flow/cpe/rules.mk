@@ -12,7 +12,7 @@ CPE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(CPE_DONT_USE)"
 
-.PHONY: top-synth top-abstract top-floorplan top-place
+.PHONY: top-synth top-abstract top-floorplan top-place top-repair
 
 # SYNTHESIS
 $(eval $(call stamp,cpe_synth,$(wildcard rtl/*.sv) models/fakeregfile_128x64.v constraints/cpe_func.sdc flow/cpe/config.mk flow/cpe/canonicalize.tcl))
@@ -59,3 +59,10 @@ top-place: $(CPE_BUILD)/placed.odb
 $(CPE_BUILD)/placed.odb: $(CPE_BUILD)/floorplan.odb flow/cpe/config.mk
 	$(CPE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(CPE_RESULTS)/3_3_place_gp.odb $@
+
+# PLACED TIMING
+top-repair: $(CPE_BUILD)/repaired.odb
+
+$(CPE_BUILD)/repaired.odb: $(CPE_BUILD)/placed.odb
+	PLACE_DB=$< PLACE_SDC=constraints/cpe_func.sdc PLACE_OUT=$@ PLACE_LIBS=$(CPE_ABSTRACT)/cpe_bank_slow.lib \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(CPE_BUILD)/repair.log flow/common/place_repair.tcl

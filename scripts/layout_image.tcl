@@ -1,0 +1,8 @@
+# Usage: openroad -gui -no_splash with IMAGE_DB, IMAGE_PNG and IMAGE_RESOLUTION (um a pixel).
+read_db $::env(IMAGE_DB)
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+save_image -area $area -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $::env(IMAGE_PNG)
+exit
