@@ -713,7 +713,9 @@ Where requests meet
      - It is placed behind that prefetch, even if due earlier. Prefetches of
        one set are issued in the order they were decided.
    * - Equal service times
-     - In one bank, order of arrival. Across banks, the lower bank first.
+     - In one bank, order of arrival. Across banks, the lower bank first
+       among requests that have reached the top in the same cycle. A tied
+       request of a higher bank that reached the top earlier can go first.
    * - A request due earlier than words already shown to the top
      - The bank sends it to the top, which places it ahead of them. At most
        three words due later are issued before it, as given under Issue.

@@ -207,7 +207,7 @@ out the count that the bank used, so no answer from the top is needed.
   buffered entries plus the pops of *x* - 1 and *x*.
 
 A word with ``trim`` that arrives at that full count makes the top drop its
-newest entry. That entry is the bank's last shown one. Had it been popped in
+last entry in queue order (its tail). That entry is the bank's last shown one. Had it been popped in
 the last three cycles, every other counted entry would lie ahead of it and
 have been placed in the pop cycle or later, which allows at most three, fewer
 than ``LANE_DEPTH``. The top holds no more than the bank counts, so the buffer
@@ -234,11 +234,11 @@ words in the order they arrive.
   the word, and every other one is ahead of it.
 * When *K* was popped in one of the two previous cycles, *K* was the front
   then, so every entry buffered at that time lies behind it. Only the words
-  placed since can have gone ahead of *K*, and the kept count says how many
-  of them are still held.
+  placed in its pop cycle or later can have gone ahead of *K*, and the kept
+  count says how many of them are still held.
 * When the word names itself, every shown entry ahead of it has been taken,
   so every buffered entry is behind it.
-* A word sent at the full count makes the top drop its newest entry, which is
+* A word sent at the full count makes the top drop its tail entry, which is
   the last shown one, and the bank clears that flag in the same cycle.
 * No other entry is sent twice, so the top never has to discard a word.
 
@@ -435,7 +435,10 @@ cycle from its launch register to its capture register in any placement.
 A west pin and the east pin that continues it sit at the same height and on
 the same layer, so each channel crossing is a straight wire. The fallback, if
 placed timing needs it, is a station in the channel between ``u_bank3`` and
-``u_bank4``, at one cycle each way for banks 4 to 7.
+``u_bank4``, at one cycle each way for banks 4 to 7, on the event, return and
+status buses only. The take bus and the head lanes carry no station, because
+a bank behind one would see each take a cycle later than the top's record of
+recent pops allows for.
 
 Idle-engine latency
 ===================
@@ -786,8 +789,8 @@ on the lane at *t* + 3 and can be selected at *t* + 4. An entry is counted from
 the cycle after it is sent until its take reaches the take register, which
 is three choices when it is popped as soon as it can be. With one pop a
 cycle the bank therefore counts three entries, the word on the lane and the
-two popped entries whose takes are on the way, while the buffer itself holds
-one. A bank sends one request a cycle, as it must when every event goes to
+entries popped in that cycle and the one before, while the buffer itself
+holds one. A bank sends one request a cycle, as it must when every event goes to
 one bank, when ``LANE_DEPTH`` is at least 4. ``LANE_DEPTH`` = 6 is kept and
 leaves room for entries due ahead of those already shown, and for a lane
 that fills while other banks win the selection.
@@ -846,3 +849,23 @@ The models required these rules, which the interface states:
 - When cr_ready falls, the cache also withdraws a return waiting on cr_valid. cr_ready rises only after the cache has restarted, which the minimum reset length ensures.
 - The SRAM write is launched from B2 at the edge of the next read, so one forward register holding the previous B2 result covers every hazard. It needs no reset, because B2 is empty throughout the sweep.
 - B1 pops an event only while the queue count plus the events in B2 and B3 is below QUEUE_DEPTH, whether or not they will make a request.
+
+Head-lane rules
+===============
+
+These rules decide the cases where a lane word, a pop and a take meet in one
+cycle. The testbench checks their outcome at the ports.
+
+- When the top pops the front of a lane buffer in the cycle a word is put in
+  front, the new word becomes the front and rank 0 is left as it is.
+- On a full lane the top drops its tail entry, which is the entry the bank
+  takes back. The drop happens even when the front is popped in that cycle.
+- A shown flag that a take clears counts from the cycle the take is seen, for
+  the shown count, the first entry not shown, the trim flag and the trim id.
+- The take register is invalid in every cycle without a take for its bank.
+- A trim id always names an entry that the lane buffer holds or has popped
+  within the last two cycles. Any other trim id is a design error, and the
+  testbench treats a lost or repeated request as a failure.
+- The same-set rule holds across a service-time wrap. Only the order among
+  requests of different sets is free there.
+

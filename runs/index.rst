@@ -30,5 +30,27 @@ standard-cell area without fill, taps or macros.
      - not routed
      - not routed
      - 2,962 (synthesis)
+   * - `bank-repair`_
+     - cpe_bank
+     - ec5611a
+     - placement repair
+     - -30.8
+     - -15,469
+     - not run
+     - not routed
+     - not routed
+     - 3,202
+   * - `top-repair`_
+     - cpe
+     - ec5611a (lane buffer before its last rewrite)
+     - placement repair
+     - -102.5
+     - -92,944
+     - not run
+     - not routed
+     - not routed
+     - not read
 
 .. _bank-trial-place: bank-trial-place.rst
+.. _bank-repair: placed-repair.rst
+.. _top-repair: placed-repair.rst
