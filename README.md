@@ -31,7 +31,7 @@ partition RTL (the top's lane buffer has had a timing-only rewrite since, not ye
 | Idle latency, qh pins to cq | 20 cycles | 13, every bank | bench latency |
 | Bench | every run passes | 15 of 15 items | `signoff --only bench` |
 | Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (seed 2: 26, 17) | `signoff cpe --only mutants` |
-| Mutants, partition | 26 of 30, 14 of 20 control | 21 of 30 (open) | `signoff cpe_bank --only mutants` |
+| Mutants, partition | 26 of 30, 14 of 20 control | 23 of 30, 18 of 20 (open) | `signoff cpe_bank --only mutants` |
 | Partition cells | 22,000 planned, 44,000 limit basis | 23,875 | `make bank-synth` |
 | Top cells | 18,000 planned, 36,000 limit basis | 30,180 | `make top-synth` |
 | Partition utilisation at placement | 52% | 53.2% | `make bank-check` |
