@@ -148,11 +148,19 @@ its feedthrough buffer and one flop, with no reset or enable in front of it,
 and the bank reads only the registered copy. A take therefore reaches the bank
 two cycles after its pop, and the top keeps what the bank cannot know yet.
 
+The head lanes are registered at the top as they leave ``u_bank0``, before
+the lane buffers. The words of ``u_bank7`` arrive there after seven
+feedthroughs, at about 560 ps in the placed top, and the id compares and the
+insert took another 600 ps (-102.5 ps of slack), so the lane buffer works
+from the lane register instead. This costs one cycle of latency and one more
+kept entry.
+
 * Each cycle the bank sends the first entry that is not shown, if the top has
   room for it. The bank counts its shown entries less the one whose take is
   in its take register, and there is room while the count is below
-  ``LANE_DEPTH``. The count still includes the entries popped in the last two
-  cycles, so when the word arrives the top may hold up to two fewer.
+  ``LANE_DEPTH``. The count still includes the entries popped in the last
+  three cycles, so when the word is placed the top may hold up to three
+  fewer.
 * A word that has shown entries behind it in the queue is sent with
   ``trim`` set. Its ``trim_id`` names the nearest shown entry ahead of it,
   passing over the entry in the take register, and the top puts the word
@@ -164,35 +172,38 @@ Only one take a cycle reaches a bank, so the bank looks at two candidates.
 It names the shown entry directly ahead of the word, or the one ahead of that
 when the first is in the take register.
 
-We follow a word that the bank chooses in cycle *x* and the top places in
-cycle *x* + 1.
+We follow a word that the bank chooses in cycle *x*. It is on the lane in
+*x* + 1, in the lane register in *x* + 2, and the top places it at the end
+of *x* + 2.
 
 * Entries popped at *x* - 3 or earlier have left the queue, and the one
   popped at *x* - 2 is in the take register and is passed over.
-* Entries popped at *x* - 1 and *x* can still be named. The top keeps both,
-  for each lane, as the recent and the older popped entry.
-* The entry popped at *x* + 1 is the front while the word is placed, and a
+* Entries popped at *x* - 1, *x* and *x* + 1 can still be named. The top
+  keeps all three, for each lane, as the oldest, the older and the recent
+  popped entry.
+* The entry popped at *x* + 2 is the front while the word is placed, and a
   word that names it becomes the new front.
 
 For each kept entry the top records how many live entries lie ahead of it in
-queue order, 0 or 1 for the recent one and 0 to 2 for the older one, and
-which of the two comes first. A word that names a kept entry goes to that
-place, which is the front, the place behind the front, or the place behind
-queue rank 0. At the end of every cycle:
+queue order (0 or 1 for the recent one, 0 to 2 for the older one, 0 to 3 for
+the oldest one), and for each pair of kept entries which of the two comes
+first. That order never changes once the entries have left the buffer. A word
+that names a kept entry goes to that place, which is the front or the place
+behind the front, behind queue rank 0 or behind queue rank 1. At the end of
+every cycle:
 
-* The popped front becomes the recent entry. The word of that cycle is ahead
-  of it when the word went in front.
-* The recent entry becomes the older one. Its count gains the word of that
-  cycle when the word went ahead of it, and loses the front when the front
-  was ahead of it and was popped.
-* The new recent entry comes first when the old recent entry had a live entry
-  ahead of it, because that entry was the front that was popped.
+* The popped front becomes the recent entry, with one live entry ahead of it
+  when the word of that cycle went in front and none otherwise. It comes
+  before each other kept entry that had a live entry ahead of it, because
+  that entry was the front that was popped.
+* The recent entry becomes the older one and the older entry the oldest. Each
+  count gains the word of that cycle when the word went ahead of the entry,
+  and loses the front when the front was ahead of it and was popped.
 
-A word goes ahead of the recent entry when it names no held or kept entry,
-when it names the front and the front is ahead of the recent entry, or when
-it names the older entry and the older entry comes first. The older entry
-comes first when its count is lower, or when the counts are equal and the
-recent entry does not come first.
+A word goes ahead of a kept entry when it names no held or kept entry, when
+it names a held entry that is ahead of the kept entry (the front, or queue
+rank 0 for the older entry with two ahead of it), or when it names another
+kept entry that comes first.
 
 When the count is at ``LANE_DEPTH`` and a new entry is due ahead of shown
 ones, the bank sends it anyway and clears the shown flag of its last shown
@@ -201,22 +212,22 @@ out the count that the bank used, so no answer from the top is needed.
 
 * At its choice in cycle *x*, the bank counts every word sent up to *x* - 1,
   less the words it took back and the entries popped up to *x* - 2.
-* When the word arrives at *x* + 1, the top holds every word sent up to
-  *x* - 1, less the words it dropped and the entries popped up to *x*.
+* When the word is placed at *x* + 2, the top holds every word sent up to
+  *x* - 1, less the words it dropped and the entries popped up to *x* + 1.
 * Drops and withdrawals pair up, so the bank's count is the number of
-  buffered entries plus the pops of *x* - 1 and *x*.
+  buffered entries plus the pops of *x* - 1, *x* and *x* + 1.
 
 A word with ``trim`` that arrives at that full count makes the top drop its
 last entry in queue order (its tail). That entry is the bank's last shown one. Had it been popped in
-the last three cycles, every other counted entry would lie ahead of it and
-have been placed in the pop cycle or later, which allows at most three, fewer
+the last four cycles, every other counted entry would lie ahead of it and
+have been placed in the pop cycle or later, which allows at most four, fewer
 than ``LANE_DEPTH``. The top holds no more than the bank counts, so the buffer
 never overflows.
 
 The lane buffer is a front register and a circular queue of ``LANE_DEPTH`` - 1
 entries. A word put in front pushes the old front into queue rank 0. A word
 put at queue rank *k* moves the entries from rank *k* on back by one slot.
-The id compares against the six buffered entries and the two kept entries,
+The id compares against the six buffered entries and the three kept entries,
 and the slot moves, all work from the lane inputs and registers. The pop
 still only chooses between holding the front and taking queue rank 0 (or the
 new word when it goes to rank 0).
@@ -252,16 +263,19 @@ words in the order they arrive.
    * - Take on the bus
      - *t* + 1
    * - Top keeps the popped entry for words that name it
-     - *t* + 1 and *t* + 2
+     - *t* + 1 to *t* + 3
    * - Take in the bank's take register. The bank counts it as room, stops
        naming the entry and removes it from the queue
      - *t* + 2, gone from *t* + 3
    * - Bank loads a word into its head register
      - *x*
-   * - Word on the lane, placed in the lane buffer at the end of the cycle
+   * - Word on the lane
      - *x* + 1
-   * - Word can be selected at the front
+   * - Word in the lane register, placed in the lane buffer at the end of the
+       cycle
      - *x* + 2
+   * - Word can be selected at the front
+     - *x* + 3
 
 Partition ports
 ===============
@@ -479,24 +493,28 @@ Each row is one register stage.
      - Head register
      - B3
    * - 10
-     - Lane bus into the lane buffer
+     - Lane bus into the lane register
      - Head register
    * - 11
-     - Select, take sent
+     - Lane buffer
      - Lane bus
    * - 12
+     - Select, take sent
+     - Lane buffer
+   * - 13
      - Credit check, ``cq`` register
      - Select
-   * - 13
+   * - 14
      -
      - Credit check, ``cq`` register
    * - Against the limit
-     - 12 of 17
-     - 13 of 20
+     - 13 of 17
+     - 14 of 20
 
 The spare cycles are for stations or stages that placed timing asks for. The
 fallback station adds one cycle each way for banks 4 to 7, which then take
-14 and 15 cycles.
+15 and 16 cycles. The lane register at the top took one spare cycle, as the
+placed timing of the lane buffer asked.
 
 Partition port budgets
 ======================
@@ -783,16 +801,17 @@ spend three cycles on returns or wait for queue room before dispatch stops.
 Lane depth
 ----------
 
-The take loop is four cycles. The top pops an entry at *t*, the bank sees the
+The take loop is five cycles. The top pops an entry at *t*, the bank sees the
 take in its take register at *t* + 2 and sends another word, and that word is
-on the lane at *t* + 3 and can be selected at *t* + 4. An entry is counted from
-the cycle after it is sent until its take reaches the take register, which
-is three choices when it is popped as soon as it can be. With one pop a
-cycle the bank therefore counts three entries, the word on the lane and the
-entries popped in that cycle and the one before, while the buffer itself
-holds one. A bank sends one request a cycle, as it must when every event goes to
-one bank, when ``LANE_DEPTH`` is at least 4. ``LANE_DEPTH`` = 6 is kept and
-leaves room for entries due ahead of those already shown, and for a lane
+on the lane at *t* + 3, in the lane register at *t* + 4 and can be selected at
+*t* + 5. An entry is counted from the cycle after it is sent until its take
+reaches the take register, which is four choices when it is popped as soon as
+it can be. With one pop a cycle the bank therefore counts four entries (the
+word on the lane, the word in the lane register and the entries popped in that
+cycle and the one before), while the buffer itself holds one. A bank sends one
+request a cycle, as it must when every event goes to one bank, when
+``LANE_DEPTH`` is at least 5. ``LANE_DEPTH`` = 6 is kept and leaves room for
+entries due ahead of those already shown, and for a lane
 that fills while other banks win the selection.
 
 Ids
@@ -864,7 +883,7 @@ cycle. The testbench checks their outcome at the ports.
   the shown count, the first entry not shown, the trim flag and the trim id.
 - The take register is invalid in every cycle without a take for its bank.
 - A trim id always names an entry that the lane buffer holds or has popped
-  within the last two cycles. Any other trim id is a design error, and the
+  within the last three cycles. Any other trim id is a design error, and the
   testbench treats a lost or repeated request as a failure.
 - The same-set rule holds across a service-time wrap. Only the order among
   requests of different sets is free there.
