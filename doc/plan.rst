@@ -84,8 +84,9 @@ queue.
   register loads every cycle. Events go into the event FIFO, which is
   bypassed when empty.
 * B1. Select a return before an event. An event is popped only when the
-  queue count plus the requests in B1 to B3 is below ``QUEUE_DEPTH``, so an
-  allocated way never loses its request. The set address goes to all three
+  queue count plus the event in B2 and the request in B3 is below
+  ``QUEUE_DEPTH``, so an allocated way never loses its request. The event in
+  B2 counts whether or not it will make a request. The set address goes to all three
   SRAMs.
 * B2. Read-modify-write in the cycle after the read. Eight-way compare,
   classify, victim choice, pin count and used bit update, write back, and
@@ -867,7 +868,7 @@ The models required these rules, which the interface states:
 - The cache takes request words in issue order and evicts the old context when it takes the prefetch.
 - When cr_ready falls, the cache also withdraws a return waiting on cr_valid. cr_ready rises only after the cache has restarted, which the minimum reset length ensures.
 - The SRAM write is launched from B2 at the edge of the next read, so one forward register holding the previous B2 result covers every hazard. It needs no reset, because B2 is empty throughout the sweep.
-- B1 pops an event only while the queue count plus the events in B2 and B3 is below QUEUE_DEPTH, whether or not they will make a request.
+- B1 pops an event only while the queue count plus the event in B2 and the request in B3 is below QUEUE_DEPTH. The event in B2 counts whether or not it will make a request.
 
 Head-lane rules
 ===============
@@ -880,7 +881,11 @@ cycle. The testbench checks their outcome at the ports.
 - On a full lane the top drops its tail entry, which is the entry the bank
   takes back. The drop happens even when the front is popped in that cycle.
 - A shown flag that a take clears counts from the cycle the take is seen, for
-  the shown count, the first entry not shown, the trim flag and the trim id.
+  the shown count, the first entry not shown and the trim id. The trim flag
+  still counts the entry in the take register as shown, which places the
+  word the same way, because the top keeps that entry as a popped one.
+- The shown count subtracts the take register whenever it is valid. The top
+  only takes entries it has been shown, so the count never goes wrong.
 - The take register is invalid in every cycle without a take for its bank.
 - A trim id always names an entry that the lane buffer holds or has popped
   within the last three cycles. Any other trim id is a design error, and the

@@ -40,3 +40,10 @@ hold = { scan_en = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; scan_out stands in the RTL tied low"
+
+# PARTITION BENCH
+# Drives the bank's own buses, so takes can reach any queue slot.
+[[extra_bench]]
+top = "cpe_bank_tb"
+files = ["tb/cpe_bank_tb_pkg.sv", "tb/cpe_bank_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=deep +seed=2", "+test=pins +seed=3", "+test=reset +seed=4"]
