@@ -30,3 +30,11 @@ hold = { scan_en = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "the top's own chains are stitched after synthesis; their scan_out bits stand in the RTL tied low"
+
+# LANE BUFFER BENCH
+# Drives one lane buffer from a bank-queue model, so words can name entries popped one to three
+# cycles earlier with live entries ahead of them.
+[[extra_bench]]
+top = "cpe_lane_tb"
+files = ["tb/cpe_lane_tb_pkg.sv", "tb/cpe_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
