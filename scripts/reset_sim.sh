@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+patch_file=""
+if [ "${1:-}" = "--patch" ]; then
+  patch_file=$2
+fi
+
+# RTL COPY
+out=build/ownchecks/reset
+if [ -n "$patch_file" ]; then
+  out=build/ownchecks/reset-$(basename "$patch_file" .patch)
+fi
+rm -rf "$out"
+mkdir -p "$out"
+cp -r rtl "$out/rtl"
+
+# Icarus 13 aborts (elab_expr.cc:2677) on a member select of an element of an unpacked array of
+# packed structs, such as entries[slot].id. The copy declares that one array packed instead,
+# which the RTL indexes the same way.
+sed -i 's/^\( *\)queue_entry_t \( *\)entries \[QUEUE_DEPTH\];/\1queue_entry_t [QUEUE_DEPTH-1:0] entries;/' \
+  "$out/rtl/cpe_bank_queue.sv"
+
+if [ -n "$patch_file" ]; then
+  if ! patch -d "$out" -p0 --forward --batch < "$patch_file"; then
+    echo "reset_sim: FAIL, $patch_file does not apply"
+    exit 1
+  fi
+fi
+
+# BUILD AND RUN
+verdicts=()
+failed=0
+for design in cpe cpe_bank; do
+  sources=$(jq -r '.files[]' "designs/$design.json" | sed "s|^rtl/|$out/rtl/|")
+  log=$out/$design.log
+  if ! iverilog -g2012 -o "$out/$design.vvp" -s "${design}_reset_tb" "tb/${design}_reset_tb.sv" \
+      $sources models/fakeregfile_128x64.v \
+      -l "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -l "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+      > "$out/$design.compile.log" 2>&1; then
+    grep -v "sorry: constant selects\|sorry: ifnone" "$out/$design.compile.log" | head -n 20
+    verdicts+=("$design did not compile")
+    failed=1
+    continue
+  fi
+  timeout 300 vvp -n "$out/$design.vvp" > "$log" 2>&1
+  grep "^unknown:\|^failure:" "$log" | head -n 12
+  verdict=$(grep "^RESET SIM" "$log" | tail -n 1)
+  if [ -z "$verdict" ]; then
+    verdicts+=("$design gave no verdict (see $log)")
+    failed=1
+  else
+    verdicts+=("${verdict#RESET SIM ???? }")
+    if [[ "$verdict" != "RESET SIM PASS"* ]]; then
+      failed=1
+    fi
+  fi
+done
+
+if [ "$failed" -eq 0 ]; then
+  echo "reset_sim: PASS, $(printf '%s; ' "${verdicts[@]}" | sed 's/; $//')"
+else
+  echo "reset_sim: FAIL, $(printf '%s; ' "${verdicts[@]}" | sed 's/; $//')"
+fi
+exit "$failed"
