@@ -22,12 +22,14 @@ step() {
 }
 
 # FUNCTION AT BOTH LEVELS
-step cpe_function signoff run signoff/cpe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/cpe-function
-step cpe_bank_function signoff run signoff/cpe_bank.toml --only lock,design,bench,mutants -j 8 --out build/signoff/cpe_bank-function
+step cpe_function signoff run signoff/cpe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/cpe-function
+step cpe_bank_function signoff run signoff/cpe_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/cpe_bank-function
+step reset_simulation bash scripts/reset_sim.sh
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step cpe_bank_place make bank-place
 step cpe_bank_floorplan_targets make bank-check
+step cpe_bank_scan_shift bash scripts/scan_shift.sh --top cpe_bank --chain scan_in:scan_out build/cpe_bank/placed.odb
 step cpe_bank_early signoff run signoff/cpe_bank.toml --early build/cpe_bank/placed.odb --out build/signoff/cpe_bank-early
 
 # TOP CONSTRAINTS ON ITS NETLIST
