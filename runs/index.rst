@@ -50,7 +50,18 @@ standard-cell area without fill, taps or macros.
      - not routed
      - not routed
      - not read
+   * - `top-lane-register`_
+     - cpe
+     - 66788d1
+     - placement repair
+     - -17.6
+     - -1,815
+     - not run
+     - not routed
+     - not routed
+     - not read
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
 .. _top-repair: placed-repair.rst
+.. _top-lane-register: top-lane-register.rst

@@ -70,8 +70,9 @@ foreach channel $channels {
 
 # PIN SIDES
 # West: receive, doorbell, register port, resets and test. South: cache links within the top
-# logic. North: queue heads in the east quarter and clk in the middle tenth of the strip.
+# logic. North: queue heads in the east quarter and clk over the middle of the partition row.
 set row_west [um [[[lindex $partitions 0 1] getBBox] xMin]]
+set row_middle [expr {($row_west + [um [[[lindex $partitions end 1] getBBox] xMax]]) / 2.0}]
 set pin_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -95,8 +96,8 @@ foreach bterm [$block getBTerms] {
       fail "$name is not on the north edge in the east quarter"
     }
   } elseif {$name eq "clk"} {
-    if {$y < $die_height - 0.5 || abs($x - $die_width / 2.0) > 0.05 * $die_width} {
-      fail [format "clk is at x %.3f um, not on the north edge in the middle of the strip" $x]
+    if {$y < $die_height - 0.5 || abs($x - $row_middle) > 2.0} {
+      fail [format "clk is at x %.3f um, not on the north edge over the row middle %.3f um" $x $row_middle]
     }
   } else {
     fail "$name has no planned side"
