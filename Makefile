@@ -5,7 +5,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 NUM_CORES ?= 8
 
-.PHONY: all test ci function model clean FORCE
+.PHONY: all test ci function model signoff clean FORCE
 all: ci
 
 # CONTENT STAMPS
@@ -30,6 +30,12 @@ function:
 # MODELS
 model:
 	bash murphi/run.sh
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, then the sign-off command at each level, flat timing and
+# the own checks. It takes hours and runs outside CI.
+signoff: bank-views top-final
+	bash scripts/signoff.sh
 
 test: ci
 ci:
