@@ -60,8 +60,96 @@ standard-cell area without fill, taps or macros.
      - not routed
      - not routed
      - not read
+   * - `bank-cts-gate-leaf`_
+     - cpe_bank
+     - a827228 + partition layout flow
+     - clock tree
+     - -24.9
+     - -11,325
+     - -85.2
+     - not routed
+     - not routed
+     - not read
+   * - `bank-cts-one-buffer`_
+     - cpe_bank
+     - a827228 + partition layout flow
+     - clock tree
+     - -4.6
+     - -319
+     - +10.0
+     - not routed
+     - not routed
+     - 3,346
+   * - `bank-grt-plain`_
+     - cpe_bank
+     - a827228 + partition layout flow
+     - global route
+     - -15.3
+     - -115
+     - +10.0
+     - 0
+     - not routed
+     - not read
+   * - `bank-grt-resistance`_
+     - cpe_bank
+     - a827228 + partition layout flow
+     - global route
+     - +0.2
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 3,352
+   * - `bank-signoff-first`_
+     - cpe_bank
+     - a827228 + partition layout flow
+     - GDS, sign-off
+     - -0.5
+     - -0.5
+     - +5.0
+     - 0
+     - 0
+     - 3,352
+   * - `top-scan-place`_
+     - cpe
+     - 66788d1
+     - global placement, failed legalization (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+   * - `top-clock-tree`_
+     - cpe
+     - 66788d1, routed partition views
+     - clock tree, global routing stopped
+     - -17.9
+     - -249.5
+     - +9.9 (both corners in one session)
+     - stopped in overflow iterations
+     - not routed
+     - 5,127 (34,748 cells)
+   * - `bank-signoff-second`_
+     - cpe_bank
+     - a827228 + partition layout flow
+     - GDS, sign-off
+     - -1.4
+     - -4.6
+     - +7.1
+     - 0
+     - 0
+     - 3,388
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
 .. _top-repair: placed-repair.rst
 .. _top-lane-register: top-lane-register.rst
+.. _bank-cts-gate-leaf: bank-clock-tree.rst
+.. _bank-cts-one-buffer: bank-clock-tree.rst
+.. _bank-grt-plain: bank-global-route.rst
+.. _bank-grt-resistance: bank-global-route.rst
+.. _bank-signoff-first: bank-signoff.rst
+.. _top-scan-place: top-scan-place.rst
+.. _top-clock-tree: top-clock-tree.rst
+.. _bank-signoff-second: bank-signoff.rst

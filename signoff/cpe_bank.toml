@@ -3,8 +3,8 @@ design = "designs/cpe_bank.json"
 
 [files]
 synth = "build/cpe_bank/results/asap7/cpe_bank/base/1_2_yosys.v"
-odb = "build/cpe_bank/results/asap7/cpe_bank/base/6_final.odb"
-gds = "build/cpe_bank/results/asap7/cpe_bank/base/6_final.gds"
+odb = "build/cpe_bank/final.odb"
+gds = "build/cpe_bank/final.gds"
 
 # PORT BUDGETS
 # One set for all eight placements: bus inputs arrive by 600 ps, feedthrough
@@ -47,3 +47,9 @@ reason = "scan flops are swapped in and stitched after synthesis; scan_out stand
 top = "cpe_bank_tb"
 files = ["tb/cpe_bank_tb_pkg.sv", "tb/cpe_bank_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=deep +seed=2", "+test=pins +seed=3", "+test=reset +seed=4"]
+
+# UNREAD TEST MODE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer, so nothing in it reads test_mode; the pin stays so that every copy has the pin list of the plan"

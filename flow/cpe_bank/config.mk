@@ -30,7 +30,9 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/cpe_pkg.sv \
                        $(PROJECT_DIR)/rtl/cpe_clock_gate.sv
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = QUEUE_DEPTH 32
-export SDC_FILE = $(PROJECT_DIR)/constraints/cpe_bank_func.sdc
+export BANK_FUNC_SDC = $(PROJECT_DIR)/constraints/cpe_bank_func.sdc
+export BANK_SDC = $(PROJECT_DIR)/constraints/cpe_bank_flow.sdc
+export SDC_FILE = $(BANK_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 1119
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
@@ -38,7 +40,7 @@ export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
 export BANK_FREE_UTILIZATION = 52
-export BANK_DIE_HEIGHT = 88.02
+export BANK_DIE_HEIGHT = 96.12
 export BANK_CORE_MARGIN = 1.08
 export BANK_SRAM_CHANNEL = 5
 export PRE_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/floorplan.tcl
@@ -61,9 +63,9 @@ export BANK_M6_STRAP_WIDTH = 0.288
 export BANK_M6_STRAP_SPACING = 0.096
 
 # PLACEMENT
-# A feedthrough is a pair of port buffers across the whole partition and has 55 ps for it. The
-# port buffers are SLVT and strong enough to drive that wire, where the default BUFx2 in LVT
-# took 130 ps.
+# A feedthrough is one port buffer at its input pin and the wire across the whole partition, and
+# has 55 ps for it. The port buffers are SLVT and strong enough to drive that wire, where the
+# default BUFx2 in LVT took 130 ps.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_SL
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/place.tcl
@@ -75,3 +77,7 @@ export MAX_ROUTING_LAYER = M6
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# The stages after global placement keep their settings apart, so that a change there does not
+# send the partition through synthesis again.
+include $(BANK_FLOW_DIR)/layout.mk

@@ -2,13 +2,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set feedthrough_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 
 # SCAN CHAIN
 source [file join [file dirname [info script]] scan.tcl]
 
 # FEEDTHROUGH BUFFERS
-# buffer_ports leaves a net that joins an input straight to an output unbuffered, so every
-# feedthrough gets a buffer at each of its two ports here.
+# buffer_ports leaves a net that joins an input straight to an output unbuffered. Each such
+# feedthrough gets one buffer, which stands at the input pin and drives the wire across the
+# partition to the output pin. A second buffer at the output pin cost more than the wire it
+# saved, and took the feedthrough over its 55 ps. The buffer and its output net must not share
+# a name, or the written netlist declares that name twice.
 set feedthroughs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -16,20 +20,48 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set input_buffer [odb::dbInst_create $block $buffer_master "feedthrough_in_$name"]
-  set output_buffer [odb::dbInst_create $block $buffer_master "feedthrough_out_$name"]
-  set middle [odb::dbNet_create $block "feedthrough_$name"]
-  set outside [odb::dbNet_create $block "feedthrough_out_$name"]
+  set buffer [odb::dbInst_create $block $feedthrough_master "feedthrough_$name"]
+  set outside [odb::dbNet_create $block "${name}_feedthrough"]
 
   $bterm disconnect
-  [$input_buffer findITerm A] connect $net
-  [$input_buffer findITerm Y] connect $middle
-  [$output_buffer findITerm A] connect $middle
-  [$output_buffer findITerm Y] connect $outside
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $outside
   $bterm connect $outside
   incr feedthroughs
 }
 puts "Place: $feedthroughs feedthroughs buffered"
+
+# TAPPED FEEDTHROUGHS
+# A bus that the bank also reads, such as the event data, got an input and an output buffer from
+# buffer_ports. The output buffer is removed, so that the input buffer drives the wire to the
+# east pin as on the other feedthroughs, and it gets their size. Left at BUFx4f, repair stopped
+# at BUFx6f, which missed by 0.5 ps once extracted.
+set untapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set output_buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$output_buffer getMaster] getName]]} {
+    continue
+  }
+  set middle [[$output_buffer findITerm A] getNet]
+  set driver [$middle getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {![llength [[[[$driver getInst] findITerm A] getNet] getBTerms]]} {
+    continue
+  }
+  $bterm disconnect
+  odb::dbInst_destroy $output_buffer
+  odb::dbNet_destroy $net
+  $bterm connect $middle
+  [$driver getInst] swapMaster $feedthrough_master
+  incr untapped
+}
+puts "Place: $untapped output buffers removed from tapped feedthroughs"
 
 # PORT BUFFERS AT THE PINS
 # Each port buffer stands at its pin, so a feedthrough is driven across the partition by its own
@@ -46,6 +78,10 @@ foreach bterm [$block getBTerms] {
   }
   set inst [[lindex [$net getITerms] 0] getInst]
   if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # A feedthrough buffer stays at its input pin.
+  if {[$bterm getIoType] eq "OUTPUT" && [llength [[[$inst findITerm A] getNet] getBTerms]]} {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]

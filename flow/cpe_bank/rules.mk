@@ -12,10 +12,11 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(BANK_DONT_USE)"
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-repair
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-repair bank-detail-place bank-cts \
+  bank-grt bank-route bank-final bank-views
 
 # SYNTHESIS
-$(eval $(call stamp,bank_synth,rtl/cpe_pkg.sv $(wildcard rtl/cpe_bank*.sv) rtl/cpe_sram_128x64.sv rtl/cpe_clock_gate.sv constraints/cpe_bank_func.sdc flow/cpe_bank/config.mk))
+$(eval $(call stamp,bank_synth,rtl/cpe_pkg.sv $(wildcard rtl/cpe_bank*.sv) rtl/cpe_sram_128x64.sv rtl/cpe_clock_gate.sv constraints/cpe_bank_func.sdc constraints/cpe_bank_flow.sdc flow/cpe_bank/config.mk))
 
 bank-synth: $(BANK_BUILD)/synth.odb
 
@@ -54,3 +55,80 @@ bank-repair: $(BANK_BUILD)/repaired.odb
 $(BANK_BUILD)/repaired.odb: $(BANK_BUILD)/placed.odb
 	PLACE_DB=$< PLACE_SDC=constraints/cpe_bank_func.sdc PLACE_OUT=$@ \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BANK_BUILD)/repair.log flow/common/place_repair.tcl
+
+# DETAILED PLACEMENT
+$(eval $(call stamp,bank_detail_place,flow/cpe_bank/resize.tcl flow/cpe_bank/layout.mk))
+
+bank-detail-place: $(BANK_BUILD)/detail_placed.odb
+
+$(BANK_BUILD)/detail_placed.odb: $(BANK_BUILD)/placed.odb $(STAMPS)/bank_detail_place.sha
+	$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(BANK_RESULTS)/3_place.odb $@
+
+# CLOCK TREE
+$(eval $(call stamp,bank_cts,flow/cpe_bank/clock.tcl flow/cpe_bank/clock_repair.tcl constraints/cpe_bank_func.sdc constraints/cpe_bank_flow.sdc))
+
+bank-cts: $(BANK_BUILD)/clocked.odb
+
+$(BANK_BUILD)/clocked.odb: $(BANK_BUILD)/detail_placed.odb $(STAMPS)/bank_cts.sha
+	$(BANK_ORFS) do-cts
+	cp $(BANK_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+# Antenna repair runs at the end of this step and again after detailed routing.
+bank-grt: $(BANK_BUILD)/global_routed.odb
+
+$(BANK_BUILD)/global_routed.odb: $(BANK_BUILD)/clocked.odb
+	$(BANK_ORFS) do-5_1_grt
+	cp $(BANK_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE
+bank-route: $(BANK_BUILD)/routed.odb
+
+$(BANK_BUILD)/routed.odb: $(BANK_BUILD)/global_routed.odb
+	$(BANK_ORFS) do-5_2_route
+	cp $(BANK_RESULTS)/5_2_route.odb $@
+
+# FILL, FINAL REPORT AND GDS
+$(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl))
+
+bank-final: $(BANK_BUILD)/final.gds
+
+# The platform's filler list follows ASAP7_USE_VT, which leaves out SLVT, and the resizer
+# places SLVT cells, so the list is given here for all three.
+BANK_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/routed.odb $(STAMPS)/bank_final.sha
+	$(BANK_ORFS) FILL_CELLS="$(BANK_FILL_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_BUILD)/final.odb
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/final.spef
+	cp $(BANK_RESULTS)/6_final.gds $@
+
+# VIEWS
+# Each corner is written in a session of its own, because with several corners loaded every view
+# takes the slow clock-to-output delays.
+BANK_VIEWS := $(BANK_BUILD)/views
+
+bank_libs = $$($(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cpe_bank/config.mk print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+
+define bank_view
+VIEW_CORNER=$(1) VIEW_LIBS="$(call bank_libs,$(2))" VIEW_DIR=$(BANK_VIEWS) \
+	  VIEW_DB=$(BANK_BUILD)/final.odb VIEW_SPEF=$(BANK_BUILD)/final.spef VIEW_SDC=constraints/cpe_bank_func.sdc \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BANK_VIEWS)/$(1).log flow/cpe_bank/views.tcl
+endef
+
+$(eval $(call stamp,bank_views,flow/cpe_bank/views.tcl constraints/cpe_bank_func.sdc))
+
+bank-views: $(BANK_VIEWS)/cpe_bank.v
+
+# The netlist stands for the whole set, since the top's rules name the LEF and Liberty files.
+$(BANK_VIEWS)/cpe_bank.v: $(BANK_BUILD)/final.gds $(STAMPS)/bank_views.sha
+	mkdir -p $(BANK_VIEWS)
+	$(call bank_view,slow,SLOW)
+	$(call bank_view,typical,TYPICAL)
+	$(call bank_view,fast,FAST)
+	cp $(BANK_BUILD)/final.gds $(BANK_VIEWS)/cpe_bank.gds
+	cp $(BANK_BUILD)/final.spef $(BANK_VIEWS)/cpe_bank.spef
+	cp $(BANK_RESULTS)/6_final.v $@
