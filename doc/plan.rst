@@ -560,8 +560,10 @@ measured on the first placed ``u_bank0``.
 Floorplan
 =========
 
-* The die is 768 x 96 um. The top logic fills the west end at full height,
-  70 um wide.
+* The die is 854.064 x 108.0 um (7.9:1). The top logic fills the west end
+  at full height, 90.3 um wide. These are the figures of the top floorplan
+  with the routed partition's outline, and replace the first estimate of
+  768 x 96 um.
 * A north channel 8 um tall runs the length of the strip above the
   partitions. It holds the clock trunk, the qh registers and repeaters, the
   reset pipeline, and the scan and test wires. M7 runs north-south and M8
@@ -570,13 +572,13 @@ Floorplan
 * The partitions sit below it in one row, with 10 um channels between the top
   logic and ``u_bank0``, between partitions, and east of ``u_bank7`` for the
   tie cells. A channel is at most 12 um.
-* A partition is 76 x 88 um.
+* A partition is 83.322 x 96.120 um (first estimate 76 x 88 um).
 * Inside a partition the three SRAMs stand side by side along the south edge
   at the west end, in orientation R0 so that their pins face west, each with
   a 5 um routing channel on its pin side. B1 and B2 sit north of them and
   the queue fills the middle.
 * Partition pins. The bus pins use the west and east edges above the SRAMs
-  (y from 34 to 88 um), on M4 and M6. ``clk`` is centred on the north edge,
+  (y from 34 um to the north edge), on M4 and M6. ``clk`` is centred on the north edge,
   with the reset, scan and test pins beside it on M5.
 * Top pins. rx, db, the register port, ``rst_n``, ``reg_clk``,
   ``reg_rst_n`` and the test pins on the west edge. ``cq_*`` and ``cr_*`` on
@@ -687,18 +689,44 @@ Partition area
 
 At 0.12 um\ :sup:`2` a cell, 22,000 cells take 2,640 um\ :sup:`2`. The three
 SRAMs take 3 x 8.36 x 33.6 = 843 um\ :sup:`2`. At 52% utilization this needs
-6,698 um\ :sup:`2`. We fix the height at 88 um (the SRAM height of 33.6 um
-plus a 54.4 um pin band) and take a width of 76 um, which gives
-6,688 um\ :sup:`2` at 52.1%.
+6,698 um\ :sup:`2`, which was the first estimate of 76 x 88 um.
+
+The floorplan script now sizes the partition from its synthesized netlist,
+with every flop counted as its scan twin, at 52% of the core outside the
+SRAM band, and a fixed die height of 96.12 um. That height was chosen so that
+the strip comes to 8:1 with the top logic at its measured width. The routed
+partition (``make bank-final`` at 3094cbc) measures as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 83.322 x 96.120 um
+   * - Core outside the SRAM band and its channels
+     - 6,020 um\ :sup:`2`
+   * - Standard cells, without fill, decap and taps
+     - 23,409 cells, 3,388 um\ :sup:`2`
+   * - Utilization at global placement
+     - 53.4% (3,217 um\ :sup:`2` of cells)
+   * - Utilization at RTL freeze, routed
+     - 56.3%
+   * - SLVT share
+     - 3.4% of cells
+
+Clock-tree buffers, hold buffers and the repair of the scan enable tree
+added the difference between placement and routing. At 52% the routed cell
+area needs 6,515 um\ :sup:`2` of free core, 495 um\ :sup:`2` more than now,
+which at the same height gives a die of 88.59 x 96.12 um.
 
 Strip
 -----
 
-The partition row is 8 x 76 um of partitions and 9 x 10 um of channels,
-698 um in all. The top logic needs about 45 um at 50% (2,160 um\ :sup:`2` of
-cells over 96 um). We make it 70 um, which brings the strip to 768 x 96 um,
-8.0:1, and leaves room for the 636 bus wires that turn in from ``u_bank0``
-and the 208 west pins.
+The partition row is 8 x 83.322 um of partitions and 8 x 10.1 um of channels.
+The top logic takes 4,703 um\ :sup:`2` of cells, 90.3 um wide at 50%. The strip
+is 854.064 x 108.0 um, 7.9:1. With the 52% partition outline of 88.59 um it
+would be about 896 x 108 um, 8.3:1.
 
 Pins against tracks
 -------------------
@@ -893,3 +921,13 @@ cycle. The testbench checks their outcome at the ports.
 - The same-set rule holds across a service-time wrap. Only the order among
   requests of different sets is free there.
 
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 66788d1, the lane register at the top. The first
+full pass of both levels (clock trees, routing, GDS and the sign-off command)
+ran on it and called for no RTL change. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message. Coverage runs in CI from the freeze on: 99.8% of lines and 99.3% of
+branches at the top, 100% of both in the partition.
