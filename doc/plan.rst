@@ -925,9 +925,9 @@ cycle. The testbench checks their outcome at the ports.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 66788d1, the lane register at the top. The first
-full pass of both levels (clock trees, routing, GDS and the sign-off command)
-ran on it and called for no RTL change. From here on an RTL change needs a
+The RTL is frozen at commit 66788d1, the lane register at the top. The
+partition's full pass (clock tree, routing, GDS and the sign-off command) and
+the top's placement ran on it and called for no further RTL change. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message. Coverage runs in CI from the freeze on: 99.8% of lines and 99.3% of
 branches at the top, 100% of both in the partition.
