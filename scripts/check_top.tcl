@@ -58,7 +58,8 @@ foreach partition $partitions {
   }
   set previous_east [$box xMax]
 }
-lappend channels [list "east of u_bank7" [um [expr {[$die xMax] - $previous_east}]]]
+# The east channel ends at the core edge, since the die margin beyond it holds no cells.
+lappend channels [list "east of u_bank7" [um [expr {[[$block getCoreArea] xMax] - $previous_east}]]]
 
 foreach channel $channels {
   lassign $channel where width
