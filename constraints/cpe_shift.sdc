@@ -34,9 +34,12 @@ source /opt/signoff/sdc.tcl
 # CORE CLOCK PORTS
 # The tester drives the resets in step with the scan clocks, so they are timed as ordinary inputs here.
 set core_clock [at_mean_arrival clk]
+# Chains 0 to 8 shift on clk.
 set core_inputs [get_ports {rst_n rx_valid rx_data[*] db_valid db_data[*] qh_valid qh_data[*]
-                            cr_valid cr_data[*] cq_credit scan_in[*]}]
-set core_outputs [get_ports {rx_ready db_ready qh_ready cr_ready cq_valid cq_data[*] scan_out[*]}]
+                            cr_valid cr_data[*] cq_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                            scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {rx_ready db_ready qh_ready cr_ready cq_valid cq_data[*] scan_out[0] scan_out[1]
+                             scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core_clock -max 3000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 3000 $core_outputs
@@ -44,8 +47,9 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # REGISTER CLOCK PORTS
 set register_clock [at_mean_arrival reg_clk]
-set register_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+# Chain 9 shifts on reg_clk.
+set register_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[9]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[9]}]
 set_input_delay {*}$register_clock -max 3000 $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 3000 $register_outputs

@@ -130,6 +130,16 @@ standard-cell area without fill, taps or macros.
      - stopped in overflow iterations
      - not routed
      - 5,127 (34,748 cells)
+   * - `top-clock-tree`_ (second run)
+     - cpe
+     - 66788d1, routed partition views
+     - global routing
+     - +0.2 (global route after repair; -25.8 after the tree)
+     - 0 (-2,345 after the tree)
+     - +10.0 (both corners in one session)
+     - 0
+     - not routed
+     - 5,218 (35,030 cells)
    * - `bank-signoff-second`_
      - cpe_bank
      - a827228 + partition layout flow

@@ -14,8 +14,8 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "cpe_bank"
 lef = "build/cpe/abstract/cpe_bank.lef"
-gds = "build/cpe_bank/results/asap7/cpe_bank/base/6_final.gds"
-lib = { slow = "build/cpe/abstract/cpe_bank_slow.lib", fast = "build/cpe/abstract/cpe_bank_fast.lib" }
+gds = "build/cpe/abstract/cpe_bank.gds"
+lib = { slow = "build/cpe/abstract/cpe_bank_slow.lib", typical = "build/cpe/abstract/cpe_bank_typical.lib", fast = "build/cpe/abstract/cpe_bank_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -38,3 +38,44 @@ reason = "the top's own chains are stitched after synthesis; their scan_out bits
 top = "cpe_lane_tb"
 files = ["tb/cpe_lane_tb_pkg.sv", "tb/cpe_lane_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# POWER
+# The top is fed at its planned bump map on M9: two rows of bumps at a quarter and three
+# quarters of the die height, a column over every second VDD and VSS strap pair (43.2 um),
+# VDD and VSS alternating along each row and between the rows, each a 16 um pad feeding its
+# net's strap at three points. flow/cpe/bumps.tcl prints these lists from the floorplan.
+[power]
+sources.VDD = [
+  ["M9", 8.928, 21.000], ["M9", 8.928, 27.000], ["M9", 8.928, 33.000], ["M9", 52.128, 75.000],
+  ["M9", 52.128, 81.000], ["M9", 52.128, 87.000], ["M9", 95.328, 21.000], ["M9", 95.328, 27.000],
+  ["M9", 95.328, 33.000], ["M9", 138.528, 75.000], ["M9", 138.528, 81.000], ["M9", 138.528, 87.000],
+  ["M9", 181.728, 21.000], ["M9", 181.728, 27.000], ["M9", 181.728, 33.000], ["M9", 224.928, 75.000],
+  ["M9", 224.928, 81.000], ["M9", 224.928, 87.000], ["M9", 268.128, 21.000], ["M9", 268.128, 27.000],
+  ["M9", 268.128, 33.000], ["M9", 311.328, 75.000], ["M9", 311.328, 81.000], ["M9", 311.328, 87.000],
+  ["M9", 354.528, 21.000], ["M9", 354.528, 27.000], ["M9", 354.528, 33.000], ["M9", 397.728, 75.000],
+  ["M9", 397.728, 81.000], ["M9", 397.728, 87.000], ["M9", 440.928, 21.000], ["M9", 440.928, 27.000],
+  ["M9", 440.928, 33.000], ["M9", 484.128, 75.000], ["M9", 484.128, 81.000], ["M9", 484.128, 87.000],
+  ["M9", 527.328, 21.000], ["M9", 527.328, 27.000], ["M9", 527.328, 33.000], ["M9", 570.528, 75.000],
+  ["M9", 570.528, 81.000], ["M9", 570.528, 87.000], ["M9", 613.728, 21.000], ["M9", 613.728, 27.000],
+  ["M9", 613.728, 33.000], ["M9", 656.928, 75.000], ["M9", 656.928, 81.000], ["M9", 656.928, 87.000],
+  ["M9", 700.128, 21.000], ["M9", 700.128, 27.000], ["M9", 700.128, 33.000], ["M9", 743.328, 75.000],
+  ["M9", 743.328, 81.000], ["M9", 743.328, 87.000], ["M9", 786.528, 21.000], ["M9", 786.528, 27.000],
+  ["M9", 786.528, 33.000], ["M9", 829.728, 75.000], ["M9", 829.728, 81.000], ["M9", 829.728, 87.000],
+]
+sources.VSS = [
+  ["M9", 5.728, 75.000], ["M9", 5.728, 81.000], ["M9", 5.728, 87.000], ["M9", 48.928, 21.000],
+  ["M9", 48.928, 27.000], ["M9", 48.928, 33.000], ["M9", 92.128, 75.000], ["M9", 92.128, 81.000],
+  ["M9", 92.128, 87.000], ["M9", 135.328, 21.000], ["M9", 135.328, 27.000], ["M9", 135.328, 33.000],
+  ["M9", 178.528, 75.000], ["M9", 178.528, 81.000], ["M9", 178.528, 87.000], ["M9", 221.728, 21.000],
+  ["M9", 221.728, 27.000], ["M9", 221.728, 33.000], ["M9", 264.928, 75.000], ["M9", 264.928, 81.000],
+  ["M9", 264.928, 87.000], ["M9", 308.128, 21.000], ["M9", 308.128, 27.000], ["M9", 308.128, 33.000],
+  ["M9", 351.328, 75.000], ["M9", 351.328, 81.000], ["M9", 351.328, 87.000], ["M9", 394.528, 21.000],
+  ["M9", 394.528, 27.000], ["M9", 394.528, 33.000], ["M9", 437.728, 75.000], ["M9", 437.728, 81.000],
+  ["M9", 437.728, 87.000], ["M9", 480.928, 21.000], ["M9", 480.928, 27.000], ["M9", 480.928, 33.000],
+  ["M9", 524.128, 75.000], ["M9", 524.128, 81.000], ["M9", 524.128, 87.000], ["M9", 567.328, 21.000],
+  ["M9", 567.328, 27.000], ["M9", 567.328, 33.000], ["M9", 610.528, 75.000], ["M9", 610.528, 81.000],
+  ["M9", 610.528, 87.000], ["M9", 653.728, 21.000], ["M9", 653.728, 27.000], ["M9", 653.728, 33.000],
+  ["M9", 696.928, 75.000], ["M9", 696.928, 81.000], ["M9", 696.928, 87.000], ["M9", 740.128, 21.000],
+  ["M9", 740.128, 27.000], ["M9", 740.128, 33.000], ["M9", 783.328, 75.000], ["M9", 783.328, 81.000],
+  ["M9", 783.328, 87.000], ["M9", 826.528, 21.000], ["M9", 826.528, 27.000], ["M9", 826.528, 33.000],
+]

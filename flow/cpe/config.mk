@@ -16,6 +16,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = cpe_bank
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/canonicalize.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/cpe_func.sdc
+export CPE_FUNC_SDC = $(PROJECT_DIR)/constraints/cpe_func.sdc
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1119
 
@@ -31,20 +32,48 @@ export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/cpe_bank.lef
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/cpe_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/cpe_bank_fast.lib
+export CPE_BANK_SLOW_LIB = $(ABSTRACT_DIR)/cpe_bank_slow.lib
+export CPE_BANK_FAST_LIB = $(ABSTRACT_DIR)/cpe_bank_fast.lib
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_flops.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Routability-driven placement inflated the top logic by 150% for the bus wires that turn in
+# from u_bank0, then reverted to an unspread iteration and left cells over the partitions that
+# legalization could not place (DPL-0036). Congestion is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
+# The placement optimizer moved a qh station register out of its fence (DPL-0008, DPL-0033).
+export ENABLE_DPO = 0
+
+# CLOCK TREE
+# The trunk is built by script and CTS builds only the leaf trees. Timing is repaired after the
+# SDC is read again with the tree in place, because the port budgets follow its mean arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CPE_FLOW_SDC = $(PROJECT_DIR)/constraints/cpe_flow.sdc
+export HOLD_SLACK_MARGIN = 10
+# Setup repair works on the worst tenth of the failing endpoints. With all of them, one pass
+# over the 2,700 lane-buffer endpoints took over ten minutes for a few picoseconds.
+export TNS_END_PERCENT = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export ADDITIONAL_GDS = $(CPE_BANK_GDS)

@@ -41,12 +41,17 @@ set core_bottom [snap_up $margin $row_height]
 set partition_y [snap_up $core_bottom $y_grid]
 set core_height [snap_up [expr {$partition_y - $core_bottom + $partition_height + $north_channel}] $row_height]
 
+# Every DFFHQN flop becomes its SDFH twin after this step, so it is counted at that size.
 set top_area 0.0
 foreach inst [$block getInsts] {
   set inst_master [$inst getMaster]
-  if {![$inst_master isBlock]} {
-    set top_area [expr {$top_area + [$inst_master getWidth] * [$inst_master getHeight] / double($dbu) / $dbu}]
+  if {[$inst_master isBlock]} {
+    continue
   }
+  if {[string match DFFHQN* [$inst_master getName]]} {
+    set inst_master [[ord::get_db] findMaster [string map {DFFHQN SDFH} [$inst_master getName]]]
+  }
+  set top_area [expr {$top_area + [$inst_master getWidth] * [$inst_master getHeight] / double($dbu) / $dbu}]
 }
 set top_width [snap_up [expr {$top_area / $top_utilization / $core_height}] $x_grid]
 

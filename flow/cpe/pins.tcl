@@ -18,7 +18,9 @@ proc pins_matching {patterns} {
   return $names
 }
 
-# Spread the pins evenly from one end of the span to the other, each on a track of its layer.
+# Spread the pins evenly from one end of the span to the other, each on a track of its layer and
+# reaching into the die along that layer. An M4 pin drawn across its tracks had no access point
+# for the router (DRT-0074).
 proc place_row {names edge first last layer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -38,8 +40,8 @@ proc place_row {names edge first last layer} {
       south { set location [list $along 0] }
       north { set location [list $along $die_height] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.2} \
-      -force_to_die_boundary
+    set size [expr {$edge eq "west" ? {0.2 0.024} : {0.024 0.2}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }
@@ -62,7 +64,11 @@ set south_pins [pins_matching {cr_valid cr_data* cr_ready cq_credit cq_valid cq_
 place_row $south_pins south $edge_margin [expr {$top_east - $edge_margin}] M5
 
 # NORTH EDGE
-place_row {clk} north [expr {$die_width / 2}] [expr {$die_width / 2}] M5
+# clk stands above the middle of the partition row, where the clock trunk has its root.
+set row_west [[[$block findInst u_bank0] getBBox] xMin]
+set row_east [[[$block findInst u_bank7] getBBox] xMax]
+set row_middle [expr {($row_west + $row_east) / 2.0 / $dbu}]
+place_row {clk} north $row_middle $row_middle M5
 set queue_head_pins [pins_matching {qh_valid qh_data* qh_ready}]
 place_row $queue_head_pins north [expr {0.75 * $die_width}] [expr {$die_width - $edge_margin}] M5
 

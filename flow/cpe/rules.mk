@@ -12,10 +12,10 @@ CPE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(CPE_DONT_USE)"
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-repair
+.PHONY: top-synth top-abstract top-floorplan top-place top-repair top-cts top-grt top-route top-final
 
 # SYNTHESIS
-$(eval $(call stamp,cpe_synth,$(wildcard rtl/*.sv) models/fakeregfile_128x64.v constraints/cpe_func.sdc flow/cpe/config.mk flow/cpe/canonicalize.tcl))
+$(eval $(call stamp,cpe_synth,$(wildcard rtl/*.sv) models/fakeregfile_128x64.v constraints/cpe_func.sdc constraints/cpe_flow.sdc flow/cpe/config.mk flow/cpe/canonicalize.tcl))
 
 top-synth: $(CPE_BUILD)/synth.v
 
@@ -23,10 +23,17 @@ $(CPE_BUILD)/synth.v: $(STAMPS)/cpe_synth.sha
 	$(CPE_ORFS) do-yosys-canonicalize do-yosys
 	cp $(CPE_RESULTS)/1_2_yosys.v $@
 
-# PARTITION ABSTRACT
-# Each Liberty corner is written in a session of its own, because with both corners loaded the
-# fast view takes the slow clock-to-output delays. The libraries are the partition flow's own.
-CPE_BANK_DB ?= $(BUILD)/cpe_bank/repaired.odb
+# PARTITION VIEWS
+# The top reads the LEF and the slow, typical and fast Liberty views that the partition writes
+# from its routed database, each corner in a session of its own. They are copied here so that a
+# rebuild of the partition does not change the top under a running stage.
+CPE_BANK_VIEWS ?= $(BUILD)/cpe_bank/views
+CPE_BANK_VIEW_FILES := $(addprefix $(CPE_BANK_VIEWS)/,cpe_bank.lef cpe_bank_slow.lib cpe_bank_typical.lib cpe_bank_fast.lib cpe_bank.gds)
+
+ifdef CPE_BANK_DB
+# EARLY ABSTRACT
+# Before the partition is routed, a placed partition database can stand in. Its views are
+# written here, slow and fast each in a session of its own, and carry no routed clock tree.
 CPE_BANK_SDC ?= constraints/cpe_bank_func.sdc
 CPE_BANK_LIBS = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/cpe_bank/config.mk print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //'
@@ -43,9 +50,21 @@ $(CPE_ABSTRACT)/cpe_bank.lef: $(CPE_BANK_DB) $(STAMPS)/cpe_abstract.sha
 	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$$($(call CPE_BANK_LIBS,FAST))" \
 	  PARTITION_DB=$(CPE_BANK_DB) PARTITION_SDC=$(CPE_BANK_SDC) ABSTRACT_DIR=$(CPE_ABSTRACT) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(CPE_ABSTRACT)/fast.log flow/cpe/abstract.tcl
+else
+$(eval $(call stamp,cpe_abstract,$(CPE_BANK_VIEW_FILES)))
+
+top-abstract: $(CPE_ABSTRACT)/cpe_bank.lef
+
+$(CPE_BANK_VIEW_FILES):
+	$(MAKE) --no-print-directory bank-views
+
+$(CPE_ABSTRACT)/cpe_bank.lef: $(CPE_BANK_VIEW_FILES) $(STAMPS)/cpe_abstract.sha
+	mkdir -p $(CPE_ABSTRACT)
+	cp $(CPE_BANK_VIEW_FILES) $(CPE_ABSTRACT)/
+endif
 
 # FLOORPLAN
-$(eval $(call stamp,cpe_floorplan,flow/cpe/floorplan.tcl flow/cpe/pins.tcl flow/cpe/taps.tcl flow/cpe/pdn.tcl))
+$(eval $(call stamp,cpe_floorplan,flow/cpe/floorplan.tcl flow/cpe/pins.tcl flow/cpe/taps.tcl flow/cpe/pdn.tcl flow/common/scan_flops.tcl))
 
 top-floorplan: $(CPE_BUILD)/floorplan.odb
 
@@ -54,9 +73,11 @@ $(CPE_BUILD)/floorplan.odb: $(CPE_BUILD)/synth.v $(CPE_ABSTRACT)/cpe_bank.lef $(
 	cp $(CPE_RESULTS)/2_floorplan.odb $@
 
 # PLACEMENT
+$(eval $(call stamp,cpe_place,flow/cpe/config.mk flow/cpe/scan.tcl flow/cpe/place.tcl))
+
 top-place: $(CPE_BUILD)/placed.odb
 
-$(CPE_BUILD)/placed.odb: $(CPE_BUILD)/floorplan.odb flow/cpe/config.mk
+$(CPE_BUILD)/placed.odb: $(CPE_BUILD)/floorplan.odb $(STAMPS)/cpe_place.sha
 	$(CPE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(CPE_RESULTS)/3_3_place_gp.odb $@
 
@@ -66,3 +87,41 @@ top-repair: $(CPE_BUILD)/repaired.odb
 $(CPE_BUILD)/repaired.odb: $(CPE_BUILD)/placed.odb
 	PLACE_DB=$< PLACE_SDC=constraints/cpe_func.sdc PLACE_OUT=$@ PLACE_LIBS=$(CPE_ABSTRACT)/cpe_bank_slow.lib \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(CPE_BUILD)/repair.log flow/common/place_repair.tcl
+
+# CLOCK TREE
+# Port buffers are sized and legalized first, then the trunk, the leaf trees, the balance
+# against the partitions' insertion delay and the repair against the SDC with the tree in place.
+$(eval $(call stamp,cpe_cts,flow/cpe/resize.tcl flow/cpe/clock_trunk.tcl flow/cpe/clock_balance.tcl constraints/cpe_flow.sdc))
+
+top-cts: $(CPE_BUILD)/cts.odb
+
+$(CPE_BUILD)/cts.odb: $(CPE_BUILD)/placed.odb $(STAMPS)/cpe_cts.sha
+	$(CPE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	cp $(CPE_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+$(eval $(call stamp,cpe_grt,flow/cpe/config.mk))
+
+top-grt: $(CPE_BUILD)/grt.odb
+
+$(CPE_BUILD)/grt.odb: $(CPE_BUILD)/cts.odb $(STAMPS)/cpe_grt.sha
+	$(CPE_ORFS) do-5_1_grt
+	cp $(CPE_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE AND FILLER CELLS
+top-route: $(CPE_BUILD)/routed.odb
+
+$(CPE_BUILD)/routed.odb: $(CPE_BUILD)/grt.odb
+	$(CPE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(CPE_RESULTS)/5_route.odb $@
+
+# FINAL DATABASE, SPEF AND GDS
+# The GDS takes the partition's own GDS for all eight copies.
+CPE_BANK_GDS ?= $(CPE_ABSTRACT)/cpe_bank.gds
+$(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl $(wildcard $(CPE_BANK_GDS))))
+
+top-final: $(CPE_BUILD)/final.odb
+
+$(CPE_BUILD)/final.odb: $(CPE_BUILD)/routed.odb $(STAMPS)/cpe_final.sha
+	$(CPE_ORFS) CPE_BANK_GDS=$(CURDIR)/$(CPE_BANK_GDS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(CPE_RESULTS)/6_final.odb $@
