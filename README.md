@@ -9,41 +9,60 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 (`cpe`) at the west end of a strip and eight copies of one hardened partition
 (`cpe_bank`, three SRAMs each).
 
-![West end of the placed top level: top logic, the north channel, u_bank0 and u_bank1](doc/images/cpe_placed.png)
+![Routed partition cpe_bank, 83.3 x 96.1 um: the three SRAMs along the south edge behind their pin channels, the request queue above](doc/images/cpe_bank_routed.png)
 
 ## State
 
-This is the trial netlist: full-size RTL of both levels, the specification and
-models, a self-checking bench, constraints for both modes, and the flow of both
-levels through placement. Nothing is routed and nothing is signed off.
-Closed: the specification and review table, the Murphi models (`make model`), the
-bench with every rate and latency goal met, the floorplans of both levels, and the
-partition's placed timing. Open: the top's placed timing, the partition's mutants,
-the strip aspect, and everything from the clock tree on. Figures
-below come from commit ec5611a: the bench and mutant figures from `signoff` runs on
-that commit, the flow figures from `make bank-repair` and `make top-repair` on the same
-partition RTL (the top's lane buffer has had a timing-only rewrite since, not yet placed).
+The design is **not signed off**. The RTL is frozen at 66788d1 (see the plan,
+section RTL freeze). The partition is routed to GDS with its views, and its
+full `signoff` run fails only on the items listed in `signoff/pending`. The
+top is placed, clock-tree built and globally routed; its detailed route, GDS
+and full `signoff` run are described under Open below.
+
+Figures come from these runs: function and coverage from `signoff` at both
+levels on 3094cbc (the RTL of 66788d1), the partition's layout and timing from
+its full `signoff run` on 3094cbc, the top's placed timing from
+`place_repair.tcl` on 66788d1 (`runs/top-lane-register.rst`) and its tree and
+global route from the flow on e78be09 (`runs/top-clock-tree.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 1000 permille | 1000 (spread traffic), 1000 (one bank, random service times) | bench workload, skew |
-| Idle latency, west pins to cq | 17 cycles | 12, every bank | bench latency |
-| Idle latency, qh pins to cq | 20 cycles | 13, every bank | bench latency |
+| Sustained rate | 1000 permille | 1000, also 1000 with every event in one bank | bench workload, skew |
+| Idle latency, west pins to cq | 17 cycles | 13, every bank | bench latency |
+| Idle latency, qh pins to cq | 20 cycles | 14, every bank | bench latency |
 | Bench | every run passes | 15 of 15 items | `signoff --only bench` |
-| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (seed 2: 26, 17) | `signoff cpe --only mutants` |
-| Mutants, partition | 26 of 30, 14 of 20 control | 23 of 30, 18 of 20 (open) | `signoff cpe_bank --only mutants` |
-| Partition cells | 22,000 planned, 44,000 limit basis | 23,875 | `make bank-synth` |
-| Top cells | 18,000 planned, 36,000 limit basis | 30,180 | `make top-synth` |
-| Partition utilisation at placement | 52% | 53.2% | `make bank-check` |
-| Channels between partitions | at most 12 um | 10.3 um | top floorplan |
-| Strip aspect | 8:1 | 9.2:1 (916 x 99.9 um) | top floorplan |
-| SLVT share, partition | at most 25% | 5.2% | bank placement |
-| Placed setup WNS, partition (SS, 5% derate, 35 ps) | -56 ps (5% of 1119) | -30.8 ps | `make bank-repair` |
-| Placed setup WNS, top | -56 ps | -102.5 ps (open) | `make top-repair` |
-| Setup and hold after routing, IR drop, DRC, LVS | specification | not run | |
+| Coverage, top | 90% lines and branches | 99.8% lines, 99.3% branches | `signoff cpe --only coverage` |
+| Coverage, partition | 90% lines and branches | 100%, 100% | `signoff cpe_bank` full run |
+| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | `signoff cpe --only mutants` |
+| Mutants, partition | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | `signoff cpe_bank` full run |
+| Partition cells | 22,000 planned | 23,251 synthesized, 23,409 routed | `signoff cpe_bank` |
+| Top cells | 18,000 planned | 35,030 at global route | `runs/top-clock-tree.rst` |
+| Partition utilisation at RTL freeze | 52% | 53.4% placed, 56.3% routed | `make bank-check`, final database |
+| Partition outline | from 52% | 83.322 x 96.120 um | `signoff cpe_bank` |
+| Strip | 8:1 | 854.064 x 108.0 um, 7.91:1 | `scripts/check_top.tcl` on the placed top |
+| Channels between partitions | at most 12 um | 10.42 um | `scripts/check_top.tcl` |
+| SLVT share | at most 25% | partition 3.4%, top 0% (placed) | final partition, placed top |
+| Partition setup, SS, 5% OCV | 0 ps | -1.4 ps (open) | `signoff cpe_bank` |
+| Partition hold, SS and FF | 0 ps | +14.2 ps, +7.1 ps | `signoff cpe_bank` |
+| Partition feedthrough | 55 ps | 56.4 ps worst (open) | `signoff cpe_bank` |
+| Partition IR drop | 1.0% | 0.63% | `signoff cpe_bank` |
+| Partition DRC, LVS | clean | 0 judged violations, LVS pass | `signoff cpe_bank` |
+| Top placed setup | -56 ps | -17.6 ps | `runs/top-lane-register.rst` |
+| Top setup at global route | | +0.2 ps, 0 overflow | `runs/top-clock-tree.rst` |
+| Top routed timing, IR drop, DRC, LVS | specification | not run yet | |
+| Flat timing across both levels | 0 ps | not run yet | `scripts/flat_timing.tcl` |
 
-Open items stand in `signoff/pending` with their figures, and the runs behind
-the flow figures are recorded in `runs/`.
+Closed: the specification, review table and models; the bench, coverage and
+mutants at both levels; the partition through GDS and views; the top through
+global route; the floorplan targets of both levels; the four-state reset
+simulation and the partition's scan shift simulation.
+
+Open, each with its figure in `signoff/pending`: the partition's last setup
+misses (-1.4 ps on head-lane feedthroughs that run partly on M4, -1.1 ps on
+one take path), 19 `scan_en` pins at 332 ps slew against 320 ps at FF, and the
+feedthrough budget (56.4 ps against 55). The top's detailed route, its GDS,
+its full `signoff run`, the top's scan shift simulation and flat timing have
+not run to completion at the figures' commit.
 
 ## Layout of the repository
 
@@ -51,13 +70,14 @@ the flow figures are recorded in `runs/`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (`cpe*` top, `cpe_bank*` partition) |
 | `models/` | simulation model of the `fakeregfile_128x64` SRAM macro |
-| `model/`, `tb/` | reference model and the self-checking top-level testbench |
+| `model/`, `tb/` | reference model, the top-level testbench, the partition and lane-buffer testbenches, and the benches of the own checks |
 | `murphi/` | directory-protocol and bank-pipeline models (`make model`) |
-| `constraints/` | SDC of each level in `func` and `shift` |
-| `flow/` | OpenROAD-flow-scripts settings and the project's floorplan, pin, power-grid, scan and repair scripts |
+| `constraints/` | SDC of each level in `func` and `shift`, and the flow's SDC with the scan enable free |
+| `flow/` | OpenROAD-flow-scripts settings and the project's floorplan, pin, power-grid, scan, clock, repair and view scripts |
 | `designs/`, `signoff/` | sign-off configuration of each level; the `*.limits.toml` files are the specification's |
 | `doc/` | specification (`interface.rst`), plan (`plan.rst`), review table |
-| `scripts/` | CI driver and the project's own checks |
+| `scripts/` | CI and sign-off drivers and the project's own checks |
+| `tests/cases/` | bad inputs that the own checks must fail on |
 | `runs/` | table and records of the flow runs |
 
 ## Building and testing
@@ -71,9 +91,28 @@ The test command is
 
     make ci
 
-which runs the bench and mutants of both levels with `signoff`, the partition
-flow through global placement and its floorplan check, and `signoff --early` on
-the placed partition and on the top's synthesized netlist. Other targets:
-`make bank-place`, `make bank-repair`, `make top-place`, `make top-repair`, `make model`
-(`rumur`, outside CI).
-Stages rerun only when the content of their inputs changes (`build/stamps`).
+which runs the bench, coverage and mutants of both levels with `signoff`, the
+four-state reset simulation, the partition flow through global placement with
+its floorplan check and scan shift simulation, and `signoff --early` on the
+placed partition and on the top's synthesized netlist.
+
+`make signoff` builds both levels from the checkout to GDS (`bank-views`,
+`top-final`), then runs `signoff` at each level, flat timing in both modes at
+both corners, and the own checks (`scripts/signoff.sh`). It takes hours and
+runs outside CI. Stage targets: `bank-place`, `bank-cts`, `bank-grt`,
+`bank-route`, `bank-final`, `bank-views`, `top-synth`, `top-place`,
+`top-cts`, `top-grt`, `top-route`, `top-final`. Stages rerun only when the
+content of their inputs changes (`build/stamps`).
+
+The own checks, for what `signoff` does not measure:
+
+| Script | Checks |
+|---|---|
+| `scripts/reset_sim.sh` | no control output unknown after each reset, Icarus, both levels |
+| `scripts/scan_shift.sh` | a pattern shifted through every chain of a netlist |
+| `scripts/check_floorplan.tcl` | partition utilisation, keep-outs, pin sides, macro orientation, chain, layers |
+| `scripts/check_top.tcl` | strip aspect, channels, pin sides, SLVT share |
+| `scripts/flat_timing.tcl` | both levels' final netlists with each copy's SPEF |
+
+Icarus 13 cannot elaborate one member select in `rtl/cpe_bank_queue.sv`, so
+`reset_sim.sh` declares that array packed in its own copy of the RTL.
