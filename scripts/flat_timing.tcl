@@ -33,9 +33,9 @@ link_design cpe
 
 # PARASITICS
 # Each copy takes the partition's own extraction under its instance path.
-read_spef [need $top_out/parasitics/$corner.spef]
+read_spef [need $top_out/parasitics/$corner_code.spef]
 foreach bank {0 1 2 3 4 5 6 7} {
-  read_spef -path u_bank$bank [need $bank_out/parasitics/$corner.spef]
+  read_spef -path u_bank$bank [need $bank_out/parasitics/$corner_code.spef]
 }
 
 # CONSTRAINTS
