@@ -573,6 +573,10 @@ Floorplan
   logic and ``u_bank0``, between partitions, and east of ``u_bank7`` for the
   tie cells. A channel is at most 12 um.
 * A partition is 83.322 x 96.120 um (first estimate 76 x 88 um).
+
+  .. image:: images/cpe_bank_routed.png
+     :width: 300px
+     :alt: Routed partition with the three SRAMs along the south edge
 * Inside a partition the three SRAMs stand side by side along the south edge
   at the west end, in orientation R0 so that their pins face west, each with
   a 5 um routing channel on its pin side. B1 and B2 sit north of them and

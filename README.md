@@ -9,7 +9,7 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 (`cpe`) at the west end of a strip and eight copies of one hardened partition
 (`cpe_bank`, three SRAMs each).
 
-![Routed partition cpe_bank, 83.3 x 96.1 um: the three SRAMs along the south edge behind their pin channels, the request queue above](doc/images/cpe_bank_routed.png)
+![West end of the routed top: top logic, the north channel, u_bank0 and u_bank1 with the bus crossings in the channels](doc/images/cpe_routed_west.png)
 
 ## State
 
