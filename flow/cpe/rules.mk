@@ -118,10 +118,12 @@ $(CPE_BUILD)/routed.odb: $(CPE_BUILD)/grt.odb
 # FINAL DATABASE, SPEF AND GDS
 # The GDS takes the partition's own GDS for all eight copies.
 CPE_BANK_GDS ?= $(CPE_ABSTRACT)/cpe_bank.gds
-$(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl $(wildcard $(CPE_BANK_GDS))))
+$(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl flow/cpe/rename.tcl $(wildcard $(CPE_BANK_GDS))))
 
 top-final: $(CPE_BUILD)/final.odb
 
 $(CPE_BUILD)/final.odb: $(CPE_BUILD)/routed.odb $(STAMPS)/cpe_final.sha
 	$(CPE_ORFS) CPE_BANK_GDS=$(CURDIR)/$(CPE_BANK_GDS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	RENAME_DB=$(CPE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(CPE_BUILD)/rename.log flow/cpe/rename.tcl
 	cp $(CPE_RESULTS)/6_final.odb $@
