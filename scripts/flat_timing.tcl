@@ -1,4 +1,4 @@
-# Usage: openroad -no_init -no_splash -exit scripts/flat_timing.tcl, from the project root, with
+# Usage: sta -no_init -exit scripts/flat_timing.tcl, from the project root, with
 # FLAT_MODE (func or shift) and FLAT_CORNER (slow or fast) in the environment. FLAT_TOP and
 # FLAT_BANK name the sign-off output folders of the two levels.
 set root [pwd]
@@ -39,6 +39,8 @@ foreach bank {0 1 2 3 4 5 6 7} {
 }
 
 # CONSTRAINTS
+# With the tree built, the port budgets count from the mean clock arrival at the port registers.
+set ::clock_tree_built 1
 read_sdc [need $root/constraints/cpe_$mode.sdc]
 set_propagated_clock [all_clocks]
 
@@ -48,16 +50,19 @@ set failed 0
 if {$corner eq "slow"} {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay max -fields {fanout cap} -digits 1
-  set setup [sta::worst_slack_cmd max]
-  puts [format "FLAT %s %s setup_wns_ps %.1f tns_ps %.1f" $mode $corner $setup [sta::total_negative_slack_cmd max]]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  puts [format "FLAT %s %s setup_wns_ps %.1f tns_ps %.1f" $mode $corner $setup $setup_tns]
   if {$setup < 0} {
     set failed 1
   }
 }
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -fields {fanout cap} -digits 1
-set hold [sta::worst_slack_cmd min]
-puts [format "FLAT %s %s hold_wns_ps %.1f tns_ps %.1f" $mode $corner $hold [sta::total_negative_slack_cmd min]]
+# The timer works in seconds.
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+puts [format "FLAT %s %s hold_wns_ps %.1f tns_ps %.1f" $mode $corner $hold $hold_tns]
 if {$hold < 0} {
   set failed 1
 }

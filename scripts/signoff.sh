@@ -29,7 +29,7 @@ step cpe signoff run signoff/cpe.toml --out build/signoff/cpe-full
 for mode in func shift; do
   for corner in slow fast; do
     step flat_${mode}_${corner} env FLAT_MODE=$mode FLAT_CORNER=$corner \
-      openroad -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl
+      sta -no_init -exit scripts/flat_timing.tcl
   done
 done
 

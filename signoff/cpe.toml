@@ -79,3 +79,60 @@ sources.VSS = [
   ["M9", 740.128, 27.000], ["M9", 740.128, 33.000], ["M9", 783.328, 75.000], ["M9", 783.328, 81.000],
   ["M9", 783.328, 87.000], ["M9", 826.528, 21.000], ["M9", 826.528, 27.000], ["M9", 826.528, 33.000],
 ]
+
+# CROSSINGS
+# The register port reaches the core by a four-phase request and acknowledge, each through a
+# two-flop synchronizer. Address, write flag and write data are held in reg_clk flops while the
+# request is up, and the read data is held in clk flops while the acknowledge is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.write", "u_reg_port.write_data", "u_reg_port.address"]
+to = ["u_regs.error", "u_regs.window_life", "u_regs.read_data"]
+reason = "held in reg_clk flops from before the request rises until the acknowledge is seen, and read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held in clk flops while the acknowledge is up, and loaded into reg_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the register-port reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.reg_rdata"]
+to = ["scan_out"]
+reason = "scan_out[9] leaves the last flop of the reg_clk chain, and is read only in shift mode, where both clocks are one 100 MHz test clock"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["cq_data[62]", "cq_data[63]"]
+reason = "the two top bits of the cache request word are reserved and sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cr_data[0]", "cr_data[1]", "cr_data[2]", "cr_data[38]", "cr_data[39]"]
+reason = "a return is matched by its echoed bank, set and way and by the tag of its context id, which does not depend on the three low id bits; bits 38 and 39 are spare"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are 32-bit words at word addresses, and the only writable fields are window_life[4:0] and the error clear bit"
