@@ -150,6 +150,16 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 3,388
+   * - `top-signoff`_
+     - cpe
+     - 76390da
+     - sign-off, routed
+     - -23.3
+     - -428.8
+     - -90.7 (shift removal)
+     - 0
+     - 0
+     - 5,218
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
@@ -163,3 +173,4 @@ standard-cell area without fill, taps or macros.
 .. _top-scan-place: top-scan-place.rst
 .. _top-clock-tree: top-clock-tree.rst
 .. _bank-signoff-second: bank-signoff.rst
+.. _top-signoff: top-signoff.rst

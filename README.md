@@ -14,16 +14,15 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 ## State
 
 The design is **not signed off**. The RTL is frozen at 66788d1 (see the plan,
-section RTL freeze). The partition is routed to GDS with its views, and its
-full `signoff` run fails only on the items listed in `signoff/pending`. The
-top is placed, clock-tree built and globally routed; its detailed route, GDS
-and full `signoff` run are described under Open below.
+section RTL freeze). Both levels are routed to GDS and have had a full
+`signoff run`, and every miss stands in `signoff/pending` with its figure.
 
 Figures come from these runs: function and coverage from `signoff` at both
-levels on 3094cbc (the RTL of 66788d1), the partition's layout and timing from
-its full `signoff run` on 3094cbc, the top's placed timing from
-`place_repair.tcl` on 66788d1 (`runs/top-lane-register.rst`) and its tree and
-global route from the flow on e78be09 (`runs/top-clock-tree.rst`).
+levels on 3094cbc (the RTL of 66788d1); the partition's layout and timing from
+its full `signoff run` on 3094cbc (`runs/bank-signoff.rst`); the top's placed
+timing from `place_repair.tcl` on 66788d1 (`runs/top-lane-register.rst`); the
+top's routed figures from its full `signoff run` on 76390da and flat timing
+from `scripts/flat_timing.tcl` on both runs (`runs/top-signoff.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,38 +30,42 @@ global route from the flow on e78be09 (`runs/top-clock-tree.rst`).
 | Idle latency, west pins to cq | 17 cycles | 13, every bank | bench latency |
 | Idle latency, qh pins to cq | 20 cycles | 14, every bank | bench latency |
 | Bench | every run passes | 15 of 15 items | `signoff --only bench` |
-| Coverage, top | 90% lines and branches | 99.8% lines, 99.3% branches | `signoff cpe --only coverage` |
-| Coverage, partition | 90% lines and branches | 100%, 100% | `signoff cpe_bank` full run |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | `signoff cpe --only mutants` |
-| Mutants, partition | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | `signoff cpe_bank` full run |
+| Coverage, top | 90% lines and branches | 99.8% lines, 99.3% branches | `signoff cpe` |
+| Coverage, partition | 90% lines and branches | 100%, 100% | `signoff cpe_bank` |
+| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | `signoff cpe` |
+| Mutants, partition | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | `signoff cpe_bank` |
 | Partition cells | 22,000 planned | 23,251 synthesized, 23,409 routed | `signoff cpe_bank` |
-| Top cells | 18,000 planned | 35,030 at global route | `runs/top-clock-tree.rst` |
+| Top cells | 18,000 planned | 32,140 synthesized | `signoff cpe` |
 | Partition utilisation at RTL freeze | 52% | 53.4% placed, 56.3% routed | `make bank-check`, final database |
 | Partition outline | from 52% | 83.322 x 96.120 um | `signoff cpe_bank` |
-| Strip | 8:1 | 854.064 x 108.0 um, 7.91:1 | `scripts/check_top.tcl` on the placed top |
+| Strip | 8:1 | 854.064 x 108.0 um, 7.91:1 | `scripts/check_top.tcl` on the final top |
 | Channels between partitions | at most 12 um | 10.42 um | `scripts/check_top.tcl` |
-| SLVT share | at most 25% | partition 3.4%, top 0% (placed) | final partition, placed top |
+| SLVT share | at most 25% | partition 3.4%, top 0% | final databases |
 | Partition setup, SS, 5% OCV | 0 ps | -1.4 ps (open) | `signoff cpe_bank` |
 | Partition hold, SS and FF | 0 ps | +14.2 ps, +7.1 ps | `signoff cpe_bank` |
 | Partition feedthrough | 55 ps | 56.4 ps worst (open) | `signoff cpe_bank` |
 | Partition IR drop | 1.0% | 0.63% | `signoff cpe_bank` |
-| Partition DRC, LVS | clean | 0 judged violations, LVS pass | `signoff cpe_bank` |
-| Top placed setup | -56 ps | -17.6 ps | `runs/top-lane-register.rst` |
-| Top setup at global route | | +0.2 ps, 0 overflow | `runs/top-clock-tree.rst` |
-| Top routed timing, IR drop, DRC, LVS | specification | not run yet | |
-| Flat timing across both levels | 0 ps | not run yet | `scripts/flat_timing.tcl` |
+| Top setup, SS | 0 ps | -23.3 ps, 57 endpoints (open) | `signoff cpe` |
+| Top hold and removal in shift | 0 ps | -81.0 ps and -90.7 ps (open) | `signoff cpe` |
+| Top IR drop at the bump map | 2.0% | 3.71% VDD, 4.43% VSS (open) | `signoff cpe` |
+| DRC, LVS, routing | clean | clean at both levels | `signoff` at both levels |
+| Flat timing, func | 0 ps | setup -23.3 ps at SS, hold -9.0 ps at FF (open) | `scripts/flat_timing.tcl` |
+| Scan chains | every chain shifts | partition 2,974 flops pass; top: all ten chains walked | `scripts/scan_shift.sh` |
+| Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
 
 Closed: the specification, review table and models; the bench, coverage and
-mutants at both levels; the partition through GDS and views; the top through
-global route; the floorplan targets of both levels; the four-state reset
-simulation and the partition's scan shift simulation.
+mutants at both levels; both levels through GDS with DRC, LVS and routing
+clean; the floorplan targets of both levels (strip 7.91:1, channels); the
+four-state reset simulation and the partition's scan shift simulation.
 
-Open, each with its figure in `signoff/pending`: the partition's last setup
-misses (-1.4 ps on head-lane feedthroughs that run partly on M4, -1.1 ps on
-one take path), 19 `scan_en` pins at 332 ps slew against 320 ps at FF, and the
-feedthrough budget (56.4 ps against 55). The top's detailed route, its GDS,
-its full `signoff run`, the top's scan shift simulation and flat timing have
-not run to completion at the figures' commit.
+Open, each with its figure in `signoff/pending`: setup at both levels (-1.4 ps
+in the partition, -23.3 ps at the top), slew at both levels, shift-mode hold
+and reset removal at the top, the top's IR drop, the top's build from the
+final partition LEF, the partition feedthrough budget, and the flat hold miss
+at FF. The top's structure and crossings entries were added after its full
+run and pass with `--only`. The top's scan shift simulation has walked every
+chain but its shift of a pattern through them had not finished at this
+commit.
 
 ## Layout of the repository
 
