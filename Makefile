@@ -35,7 +35,7 @@ model:
 # Both levels from the checkout to GDS, then the sign-off command at each level, flat timing and
 # the own checks. It takes hours and runs outside CI.
 signoff: bank-views top-final
-	bash scripts/signoff.sh
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 test: ci
 ci:
