@@ -4,3 +4,16 @@
 # synchronizers would time rst_n straight to every reset pipeline.
 source $::env(CPE_FUNC_SDC)
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
+
+# SHIFT HOLD
+# The chain inputs take the shift mode's hold budget, so that hold repair pads each path from a
+# scan_in port to its first SI pin. They get no setup budget here.
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                                  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[9]}]
+
+# RESET REMOVAL
+# In shift mode the resets are timed as ordinary inputs, so removal at the synchronizer flops is
+# checked there. The functional SDC drops the check, so it is put back for repair. The added
+# delay is harmless in functional mode, where the pins are bounded by one clock period.
+unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]

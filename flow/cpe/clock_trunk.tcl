@@ -12,12 +12,13 @@ proc dbu {value} {
 }
 
 # Place a buffer with its centre at x, y (um), on the row and site grid, and drive a new net.
+# The buffer takes a suffix, since a netlist or SPEF cannot hold an instance and a net of one name.
 proc trunk_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set site [[lindex [$block getRows] 0] getSite]
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_cell]
   set left [expr {[dbu $x] - [$master getWidth] / 2}]
   set left [expr {[$core xMin] + ($left - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
   set bottom [expr {[$core yMin] + ([dbu $y] - [$core yMin]) / [$site getHeight] * [$site getHeight]}]

@@ -57,6 +57,11 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 # The placement optimizer moved a qh station register out of its fence (DPL-0008, DPL-0033).
 export ENABLE_DPO = 0
 
+# REPAIR MARGINS
+# On the routed top, a 110-pin net that repair had left on one BUFx6f reached 400 ps against the
+# 320 ps slew limit, so repair aims 20% below the limit.
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 # The trunk is built by script and CTS builds only the leaf trees. Timing is repaired after the
 # SDC is read again with the tree in place, because the port budgets follow its mean arrival.

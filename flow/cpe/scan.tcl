@@ -203,3 +203,24 @@ foreach {clock index} {clk 8 reg_clk 9} {
   set chain [keep_synchronizers_together $chain]
   stitch $chain $index $buffer_master
 }
+
+# PARTITION CHAIN INPUTS
+# buffer_ports passes over scan_in[0] to scan_in[7], which the SDC holds by case analysis, so
+# each gets its port buffer here, in front of its partition's scan_in pin.
+set core [$block getCoreArea]
+for {set index 0} {$index < 8} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  set chain_net [odb::dbNet_create $block "scan_chain${index}_in"]
+  foreach iterm $loads {
+    $iterm connect $chain_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in${index}_buffer"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $chain_net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$core xMin] [expr {max([$core yMin], min([$box yMin], [$core yMax] - 1000))}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 924 "scan_in\[$index\]: port buffer ahead of [llength $loads] pins"
+}
