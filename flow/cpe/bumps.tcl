@@ -19,26 +19,28 @@ proc strap_centres {net_name} {
 }
 
 # BUMP MAP
-# Two rows of bumps at a quarter and three quarters of the die height. A column stands over
-# every second VDD and VSS strap pair of M9 (a 43.2 um pitch), and VDD and VSS alternate along
-# each row and between the rows, so each 16 um pad covers one strap of its own net.
+# Two rows of bumps at a quarter and three quarters of the die height, and a column every
+# 43.2 um, centred between a VDD and a VSS strap of M9. VDD and VSS alternate along each row and
+# between the rows.
 set pad 16.0
+set bump_pitch 43.2
 set rows [list [expr {0.25 * $die_height}] [expr {0.75 * $die_height}]]
 set power_straps [strap_centres VDD]
 set ground_straps [strap_centres VSS]
+set step [expr {round($bump_pitch / ([lindex $power_straps 1] - [lindex $power_straps 0]))}]
 set bumps {}
 set column 0
 foreach power $power_straps ground $ground_straps {
   if {$power eq "" || $ground eq ""} {
     break
   }
-  if {[incr column] % 2 == 0} {
-    continue
+  if {$column % $step == 0} {
+    set x [expr {($power + $ground) / 2}]
+    foreach y $rows row {0 1} {
+      lappend bumps [list [expr {($column / $step + $row) % 2 ? "VSS" : "VDD"}] $x $y]
+    }
   }
-  set x [expr {($power + $ground) / 2}]
-  foreach y $rows row {0 1} {
-    lappend bumps [list [expr {($column / 2 + $row) % 2 ? "VSS" : "VDD"}] $x $y]
-  }
+  incr column
 }
 
 # FEED POINTS

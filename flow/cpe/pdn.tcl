@@ -10,8 +10,11 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {1.50}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {4.32} -offset {1.504}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.48} -pitch {5.4} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+# M8 and M9 carry no signals. With M8 pairs every 21.6 um the supply current ran up to 10.8 um
+# along the thin M7 straps to each partition's M6 pins, and the drop reached 4.4% against 2%.
+# Pairs every 5.4 um shorten that run to 2.7 um, and M9 takes its widest strap (2 um).
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.1} -pitch {5.4} -offset {1.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing {3.4} -pitch {10.8} -offset {4.0}
 
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
