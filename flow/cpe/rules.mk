@@ -12,7 +12,7 @@ CPE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(CPE_DONT_USE)"
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-repair top-cts top-grt top-route top-final
+.PHONY: top-synth top-abstract top-floorplan top-place top-repair top-cts top-grt top-detail-route top-route top-final
 
 # SYNTHESIS
 $(eval $(call stamp,cpe_synth,$(wildcard rtl/*.sv) models/fakeregfile_128x64.v constraints/cpe_func.sdc constraints/cpe_flow.sdc flow/cpe/config.mk flow/cpe/canonicalize.tcl))
@@ -108,11 +108,25 @@ $(CPE_BUILD)/grt.odb: $(CPE_BUILD)/cts.odb $(STAMPS)/cpe_grt.sha
 	$(CPE_ORFS) do-5_1_grt
 	cp $(CPE_RESULTS)/5_1_grt.odb $@
 
-# DETAILED ROUTE AND FILLER CELLS
+# DETAILED ROUTE
+top-detail-route: $(CPE_BUILD)/detail_routed.odb
+
+$(CPE_BUILD)/detail_routed.odb: $(CPE_BUILD)/grt.odb
+	$(CPE_ORFS) do-5_2_route
+	cp $(CPE_RESULTS)/5_2_route.odb $@
+
+# ROUTE REPAIR AND FILLER CELLS
+# Slew, setup and hold are repaired once more on extracted parasitics, and only the nets that
+# changed are routed again. The repair starts from the detailed route's own database each time.
+$(eval $(call stamp,cpe_route_repair,flow/common/route_repair.tcl constraints/cpe_flow.sdc constraints/cpe_func.sdc))
+
 top-route: $(CPE_BUILD)/routed.odb
 
-$(CPE_BUILD)/routed.odb: $(CPE_BUILD)/grt.odb
-	$(CPE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(CPE_BUILD)/routed.odb: $(CPE_BUILD)/detail_routed.odb $(STAMPS)/cpe_route_repair.sha
+	cp $(CPE_BUILD)/detail_routed.odb $(CPE_RESULTS)/5_2_route.odb
+	$(CPE_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_flow.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
+	$(CPE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CPE_RESULTS)/5_route.odb $@
 
 # FINAL DATABASE, SPEF AND GDS
