@@ -68,28 +68,73 @@ while read -r index in_port out_port length invert _; do
 done < "$out/chains.txt"
 
 # CELL MODELS
-# The kit ships Verilog for its RVT cells only. The LVT and SLVT cells have the same functions,
-# so the models are copied here under their names. Each flop output gets 10 ps of delay, so that
-# no flop can take its neighbour's new output at the same edge, whatever order the zero-delay
-# clock buffers and gates are evaluated in.
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models=$out/asap7_cells.v
-cat "$cells"/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_RVT_TT_*.v "$cells/empty.v" \
-  | sed 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' > "$out/cells_R.v"
-cp "$out/cells_R.v" "$models"
-for flavor in L SL; do
-  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$out/cells_R.v" >> "$models"
+# Verilator takes neither the UDPs nor the specify blocks of the kit's Verilog models, so the
+# cells are modelled from the Liberty files of all three flavours. Liberty gives the ICG cells
+# no function, so they take the model in models/asap7_clock_gate.v. Clock buffers and gates are
+# then combinational, so every flop of one clock takes its edge in the same time step and the
+# flops need no output delay.
+liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
+reads=()
+for flavor in R L SL; do
+  for group in INVBUF SIMPLE AO OA SEQ; do
+    files=("$liberty"/asap7sc7p5t_${group}_${flavor}VT_TT_nldm_*.lib*)
+    if [ ${#files[@]} -ne 1 ] || [ ! -f "${files[0]}" ]; then
+      echo "scan_shift: FAIL, no single TT Liberty file for ${group}_${flavor}VT in $liberty"
+      exit 1
+    fi
+    reads+=("read_liberty -ignore_miss_func ${files[0]};")
+  done
 done
+if ! yosys -p "${reads[*]} write_verilog -noattr $out/cells_liberty.v" > "$out/liberty.log" 2>&1; then
+  tail -n 5 "$out/liberty.log"
+  echo "scan_shift: FAIL, no cell models written (see $out/liberty.log)"
+  exit 1
+fi
+sed -n 's/^Ignoring cell \([^ ]*\) .*/\1/p' "$out/liberty.log" | sort -u > "$out/cells_unmodelled.txt"
+sed -n 's/^module \([^(]*\)(.*/\1/p' "$out/cells_liberty.v" | sort -u > "$out/cells_modelled.txt"
+awk '$1 ~ /_ASAP7_75t_(R|L|SL)$/ {print $1}' "${netlists[@]}" | sort -u > "$out/cells_used.txt"
+
+models=$out/asap7_cells.v
+cp "$out/cells_liberty.v" "$models"
+missing=()
+while read -r cell; do
+  if grep -qx "$cell" "$out/cells_modelled.txt"; then
+    continue
+  fi
+  case $cell in
+    ICGx*)
+      printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n' "$cell"
+      printf '  asap7_clock_gate gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n'
+      printf 'endmodule\n'
+      ;;
+    DECAP*|FILLER*|TAPCELL*)
+      printf 'module %s;\nendmodule\n' "$cell"
+      ;;
+    *)
+      missing+=("$cell")
+      ;;
+  esac
+done < "$out/cells_used.txt" >> "$models"
+if [ ${#missing[@]} -gt 0 ]; then
+  echo "scan_shift: FAIL, no model for ${missing[*]} (see $out/cells_unmodelled.txt)"
+  exit 1
+fi
 
 # SHIFT SIMULATION
-if ! iverilog -g2012 -o "$out/scan.vvp" -s scan_shift_tb -P scan_shift_tb.CHAINS=${#chains[@]} \
+# Flops and memories start from random values, the nearest two-state match to the unknown start
+# of a four-state simulator. The scoped DFG pass is turned off because it takes two thirds of
+# Verilator's time on the top's netlists and saves nothing worth having in a run of one second.
+if ! verilator --binary -j 4 -fno-dfg-scoped --x-assign unique --x-initial unique \
+    --timescale 1ns/10ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module scan_shift_tb -GCHAINS=${#chains[@]} --Mdir "$out/obj" -o scan_shift \
     tb/scan_shift_tb.sv "$out/scan_shift_dut.v" "${netlists[@]}" models/fakeregfile_128x64.v \
-    -l "$models" > "$out/compile.log" 2>&1; then
-  grep -v "sorry: ifnone" "$out/compile.log" | head -n 20
+    models/asap7_clock_gate.v "$models" > "$out/compile.log" 2>&1; then
+  grep "%Error\|error:" "$out/compile.log" | head -n 20
   echo "scan_shift: FAIL, the netlist did not compile (see $out/compile.log)"
   exit 1
 fi
-timeout "$limit" vvp -n "$out/scan.vvp" "${plusargs[@]}" > "$out/scan.log" 2>&1
+timeout "$limit" "$out/obj/scan_shift" "${plusargs[@]}" +verilator+rand+reset+2 +verilator+seed+1 \
+  > "$out/scan.log" 2>&1
 grep "^chain" "$out/scan.log"
 verdict=$(grep "^SCAN SHIFT" "$out/scan.log" | tail -n 1)
 if [ -z "$verdict" ]; then
