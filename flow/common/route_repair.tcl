@@ -30,9 +30,8 @@ proc report_state {label} {
 report_state before
 
 # REPAIR
-# Each net is recorded with its pins, their masters and places first. Repair resizes, adds and
-# removes buffers and swaps pins, so afterwards only the cells that are new or resized are
-# legalized, and every net whose record changed loses its wires.
+# Each net is recorded with its pins, their masters and places first, so that the nets that
+# repair changed can be counted. Only the cells that are new or resized are legalized.
 proc net_records {} {
   set records {}
   foreach net [[ord::get_db_block] getNets] {
@@ -80,18 +79,23 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ROUTING
+# With only the changed nets' wires removed, the detailed router's first pass on the partition
+# reached 338,433 violations at 40%, and on the top it stopped with broken connectivity on nets
+# that repair had not touched. Every signal net is therefore routed again from its guides,
+# which global routing keeps for the nets that did not change.
 set rerouted 0
 dict for {name pins} [net_records] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+  if {!([dict exists $before $name] && [dict get $before $name] eq $pins)} {
+    incr rerouted
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-utl::info FLW 930 "[llength $changed] cells new or resized, $rerouted nets routed again"
+utl::info FLW 930 "[llength $changed] cells new or resized, $rerouted nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log

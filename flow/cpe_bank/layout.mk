@@ -1,3 +1,10 @@
+# REPAIR MARGINS
+# Routed parasitics put 19 scan enable pins at 332 ps against the 320 ps slew limit, where the
+# estimates that repair had read were under it, so repair aims 20% below the limit. Setup repair
+# keeps 5 ps in hand for the same reason, since the routed feedthroughs lost about 1.5 ps.
+export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 5
+
 # DETAILED PLACEMENT
 export POST_RESIZE_TCL = $(BANK_FLOW_DIR)/resize.tcl
 

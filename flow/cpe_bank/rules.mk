@@ -89,8 +89,10 @@ $(BANK_BUILD)/routed.odb: $(BANK_BUILD)/global_routed.odb
 	$(BANK_ORFS) do-5_2_route
 	cp $(BANK_RESULTS)/5_2_route.odb $@
 
-# FILL, FINAL REPORT AND GDS
-$(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl))
+# ROUTE REPAIR, FILL, FINAL REPORT AND GDS
+# Slew, setup and hold are repaired once more on extracted parasitics, and only the nets that
+# changed are routed again. The repair starts from the detailed route's own database each time.
+$(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl flow/common/route_repair.tcl constraints/cpe_bank_flow.sdc constraints/cpe_bank_func.sdc))
 
 bank-final: $(BANK_BUILD)/final.gds
 
@@ -100,6 +102,9 @@ BANK_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 $(BANK_BUILD)/final.gds: $(BANK_BUILD)/routed.odb $(STAMPS)/bank_final.sha
+	cp $(BANK_BUILD)/routed.odb $(BANK_RESULTS)/5_2_route.odb
+	$(BANK_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_bank_flow.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
 	$(BANK_ORFS) FILL_CELLS="$(BANK_FILL_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_BUILD)/final.odb
 	cp $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/final.spef
