@@ -117,7 +117,7 @@ for {set round 0} {$round < 6} {incr round} {
       for {set index 0} {$index < $count} {incr index} {
         set name "clk_delay_${base}_${round}_$index"
         insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$current getName]/A] \
-          -location $location -buffer_name $name -net_name $name
+          -location $location -buffer_name $name -net_name ${name}_net
         foreach iterm [[[$current findITerm A] getNet] getITerms] {
           if {[$iterm isOutputSignal]} {
             set current [$iterm getInst]

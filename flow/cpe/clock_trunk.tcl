@@ -89,7 +89,7 @@ foreach partition $partitions x $pin_x quarter_net $quarter_nets {
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[$inst getName] eq "clk_trunk_root"} {
+  if {[$inst getName] eq "clk_trunk_root_cell"} {
     continue
   }
   set box [$inst getBBox]
