@@ -104,10 +104,12 @@ if {![design_is_routed]} {
 }
 
 # RESULT
+# Extraction drops the router's patches (min-area and corner fixes), so the database is written
+# before it.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_state after
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
