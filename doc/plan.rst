@@ -621,6 +621,38 @@ Power
   and M6 straps as the partition's supply pins.
 * Top grid. M7 straps down onto the partitions' M6 pins, with M8 and M9
   above, fed from a planned bump map on M9.
+
+The top grid is sized against the partitions' own power (24 mW each at the
+sign-off workload) and the top logic's, 206 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Strap width
+     - Pitch of a VDD and VSS pair
+     - Signals
+   * - M7 (north-south)
+     - 0.544 um
+     - 5.4 um
+     - top signals share the layer
+   * - M8 (east-west)
+     - 1.6 um
+     - 5.4 um
+     - none
+   * - M9 (north-south)
+     - 2.0 um, the layer's widest
+     - 10.8 um
+     - none
+
+The current enters at 16 um bumps in two rows, at a quarter and three
+quarters of the die height, with a column every 43.2 um and VDD and VSS
+alternating. The first grid had M8 and M9 pairs every 21.6 um, so the
+current ran up to 10.8 um along the thin M7 straps to each partition's M6
+pins. That grid dropped 3.71% on VDD and 4.43% on VSS. Lowering each layer's
+resistance tenfold in a copy of the analysis showed M7 as the main cause
+(1.26% on VDD), so M8 pairs now stand every 5.4 um and the run along M7 is
+at most 2.7 um.
 * Partitions route signals up to M6, the top up to M7.
 * Static IR drop is shared out as 1.0% within a partition and 2.0% at the
   top, 3% in all, with 1.5 mW for each SRAM.

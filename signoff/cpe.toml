@@ -41,43 +41,74 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
 # POWER
 # The top is fed at its planned bump map on M9: two rows of bumps at a quarter and three
-# quarters of the die height, a column over every second VDD and VSS strap pair (43.2 um),
-# VDD and VSS alternating along each row and between the rows, each a 16 um pad feeding its
-# net's strap at three points. flow/cpe/bumps.tcl prints these lists from the floorplan.
+# quarters of the die height, a column every 43.2 um between a VDD and a VSS strap, VDD and
+# VSS alternating along each row and between the rows, each a 16 um pad feeding every M9 strap
+# of its net that it covers at three points. Generated: flow/cpe/bumps.tcl prints these lists
+# from the floorplan database.
 [power]
 sources.VDD = [
-  ["M9", 8.928, 21.000], ["M9", 8.928, 27.000], ["M9", 8.928, 33.000], ["M9", 52.128, 75.000],
-  ["M9", 52.128, 81.000], ["M9", 52.128, 87.000], ["M9", 95.328, 21.000], ["M9", 95.328, 27.000],
-  ["M9", 95.328, 33.000], ["M9", 138.528, 75.000], ["M9", 138.528, 81.000], ["M9", 138.528, 87.000],
-  ["M9", 181.728, 21.000], ["M9", 181.728, 27.000], ["M9", 181.728, 33.000], ["M9", 224.928, 75.000],
-  ["M9", 224.928, 81.000], ["M9", 224.928, 87.000], ["M9", 268.128, 21.000], ["M9", 268.128, 27.000],
-  ["M9", 268.128, 33.000], ["M9", 311.328, 75.000], ["M9", 311.328, 81.000], ["M9", 311.328, 87.000],
-  ["M9", 354.528, 21.000], ["M9", 354.528, 27.000], ["M9", 354.528, 33.000], ["M9", 397.728, 75.000],
-  ["M9", 397.728, 81.000], ["M9", 397.728, 87.000], ["M9", 440.928, 21.000], ["M9", 440.928, 27.000],
-  ["M9", 440.928, 33.000], ["M9", 484.128, 75.000], ["M9", 484.128, 81.000], ["M9", 484.128, 87.000],
-  ["M9", 527.328, 21.000], ["M9", 527.328, 27.000], ["M9", 527.328, 33.000], ["M9", 570.528, 75.000],
-  ["M9", 570.528, 81.000], ["M9", 570.528, 87.000], ["M9", 613.728, 21.000], ["M9", 613.728, 27.000],
-  ["M9", 613.728, 33.000], ["M9", 656.928, 75.000], ["M9", 656.928, 81.000], ["M9", 656.928, 87.000],
-  ["M9", 700.128, 21.000], ["M9", 700.128, 27.000], ["M9", 700.128, 33.000], ["M9", 743.328, 75.000],
-  ["M9", 743.328, 81.000], ["M9", 743.328, 87.000], ["M9", 786.528, 21.000], ["M9", 786.528, 27.000],
-  ["M9", 786.528, 33.000], ["M9", 829.728, 75.000], ["M9", 829.728, 81.000], ["M9", 829.728, 87.000],
+  ["M9", 11.128, 21.000], ["M9", 11.128, 27.000], ["M9", 11.128, 33.000], ["M9", 54.328, 75.000],
+  ["M9", 54.328, 81.000], ["M9", 54.328, 87.000], ["M9", 43.528, 75.000], ["M9", 43.528, 81.000],
+  ["M9", 43.528, 87.000], ["M9", 97.528, 21.000], ["M9", 97.528, 27.000], ["M9", 97.528, 33.000],
+  ["M9", 86.728, 21.000], ["M9", 86.728, 27.000], ["M9", 86.728, 33.000], ["M9", 140.728, 75.000],
+  ["M9", 140.728, 81.000], ["M9", 140.728, 87.000], ["M9", 129.928, 75.000], ["M9", 129.928, 81.000],
+  ["M9", 129.928, 87.000], ["M9", 183.928, 21.000], ["M9", 183.928, 27.000], ["M9", 183.928, 33.000],
+  ["M9", 173.128, 21.000], ["M9", 173.128, 27.000], ["M9", 173.128, 33.000], ["M9", 227.128, 75.000],
+  ["M9", 227.128, 81.000], ["M9", 227.128, 87.000], ["M9", 216.328, 75.000], ["M9", 216.328, 81.000],
+  ["M9", 216.328, 87.000], ["M9", 270.328, 21.000], ["M9", 270.328, 27.000], ["M9", 270.328, 33.000],
+  ["M9", 259.528, 21.000], ["M9", 259.528, 27.000], ["M9", 259.528, 33.000], ["M9", 313.528, 75.000],
+  ["M9", 313.528, 81.000], ["M9", 313.528, 87.000], ["M9", 302.728, 75.000], ["M9", 302.728, 81.000],
+  ["M9", 302.728, 87.000], ["M9", 356.728, 21.000], ["M9", 356.728, 27.000], ["M9", 356.728, 33.000],
+  ["M9", 345.928, 21.000], ["M9", 345.928, 27.000], ["M9", 345.928, 33.000], ["M9", 399.928, 75.000],
+  ["M9", 399.928, 81.000], ["M9", 399.928, 87.000], ["M9", 389.128, 75.000], ["M9", 389.128, 81.000],
+  ["M9", 389.128, 87.000], ["M9", 443.128, 21.000], ["M9", 443.128, 27.000], ["M9", 443.128, 33.000],
+  ["M9", 432.328, 21.000], ["M9", 432.328, 27.000], ["M9", 432.328, 33.000], ["M9", 486.328, 75.000],
+  ["M9", 486.328, 81.000], ["M9", 486.328, 87.000], ["M9", 475.528, 75.000], ["M9", 475.528, 81.000],
+  ["M9", 475.528, 87.000], ["M9", 529.528, 21.000], ["M9", 529.528, 27.000], ["M9", 529.528, 33.000],
+  ["M9", 518.728, 21.000], ["M9", 518.728, 27.000], ["M9", 518.728, 33.000], ["M9", 572.728, 75.000],
+  ["M9", 572.728, 81.000], ["M9", 572.728, 87.000], ["M9", 561.928, 75.000], ["M9", 561.928, 81.000],
+  ["M9", 561.928, 87.000], ["M9", 615.928, 21.000], ["M9", 615.928, 27.000], ["M9", 615.928, 33.000],
+  ["M9", 605.128, 21.000], ["M9", 605.128, 27.000], ["M9", 605.128, 33.000], ["M9", 659.128, 75.000],
+  ["M9", 659.128, 81.000], ["M9", 659.128, 87.000], ["M9", 648.328, 75.000], ["M9", 648.328, 81.000],
+  ["M9", 648.328, 87.000], ["M9", 702.328, 21.000], ["M9", 702.328, 27.000], ["M9", 702.328, 33.000],
+  ["M9", 691.528, 21.000], ["M9", 691.528, 27.000], ["M9", 691.528, 33.000], ["M9", 745.528, 75.000],
+  ["M9", 745.528, 81.000], ["M9", 745.528, 87.000], ["M9", 734.728, 75.000], ["M9", 734.728, 81.000],
+  ["M9", 734.728, 87.000], ["M9", 788.728, 21.000], ["M9", 788.728, 27.000], ["M9", 788.728, 33.000],
+  ["M9", 777.928, 21.000], ["M9", 777.928, 27.000], ["M9", 777.928, 33.000], ["M9", 831.928, 75.000],
+  ["M9", 831.928, 81.000], ["M9", 831.928, 87.000], ["M9", 821.128, 75.000], ["M9", 821.128, 81.000],
+  ["M9", 821.128, 87.000]
 ]
 sources.VSS = [
-  ["M9", 5.728, 75.000], ["M9", 5.728, 81.000], ["M9", 5.728, 87.000], ["M9", 48.928, 21.000],
-  ["M9", 48.928, 27.000], ["M9", 48.928, 33.000], ["M9", 92.128, 75.000], ["M9", 92.128, 81.000],
-  ["M9", 92.128, 87.000], ["M9", 135.328, 21.000], ["M9", 135.328, 27.000], ["M9", 135.328, 33.000],
-  ["M9", 178.528, 75.000], ["M9", 178.528, 81.000], ["M9", 178.528, 87.000], ["M9", 221.728, 21.000],
-  ["M9", 221.728, 27.000], ["M9", 221.728, 33.000], ["M9", 264.928, 75.000], ["M9", 264.928, 81.000],
-  ["M9", 264.928, 87.000], ["M9", 308.128, 21.000], ["M9", 308.128, 27.000], ["M9", 308.128, 33.000],
-  ["M9", 351.328, 75.000], ["M9", 351.328, 81.000], ["M9", 351.328, 87.000], ["M9", 394.528, 21.000],
-  ["M9", 394.528, 27.000], ["M9", 394.528, 33.000], ["M9", 437.728, 75.000], ["M9", 437.728, 81.000],
-  ["M9", 437.728, 87.000], ["M9", 480.928, 21.000], ["M9", 480.928, 27.000], ["M9", 480.928, 33.000],
-  ["M9", 524.128, 75.000], ["M9", 524.128, 81.000], ["M9", 524.128, 87.000], ["M9", 567.328, 21.000],
-  ["M9", 567.328, 27.000], ["M9", 567.328, 33.000], ["M9", 610.528, 75.000], ["M9", 610.528, 81.000],
-  ["M9", 610.528, 87.000], ["M9", 653.728, 21.000], ["M9", 653.728, 27.000], ["M9", 653.728, 33.000],
-  ["M9", 696.928, 75.000], ["M9", 696.928, 81.000], ["M9", 696.928, 87.000], ["M9", 740.128, 21.000],
-  ["M9", 740.128, 27.000], ["M9", 740.128, 33.000], ["M9", 783.328, 75.000], ["M9", 783.328, 81.000],
-  ["M9", 783.328, 87.000], ["M9", 826.528, 21.000], ["M9", 826.528, 27.000], ["M9", 826.528, 33.000],
+  ["M9", 16.528, 75.000], ["M9", 16.528, 81.000], ["M9", 16.528, 87.000], ["M9", 5.728, 75.000],
+  ["M9", 5.728, 81.000], ["M9", 5.728, 87.000], ["M9", 59.728, 21.000], ["M9", 59.728, 27.000],
+  ["M9", 59.728, 33.000], ["M9", 48.928, 21.000], ["M9", 48.928, 27.000], ["M9", 48.928, 33.000],
+  ["M9", 102.928, 75.000], ["M9", 102.928, 81.000], ["M9", 102.928, 87.000], ["M9", 92.128, 75.000],
+  ["M9", 92.128, 81.000], ["M9", 92.128, 87.000], ["M9", 146.128, 21.000], ["M9", 146.128, 27.000],
+  ["M9", 146.128, 33.000], ["M9", 135.328, 21.000], ["M9", 135.328, 27.000], ["M9", 135.328, 33.000],
+  ["M9", 189.328, 75.000], ["M9", 189.328, 81.000], ["M9", 189.328, 87.000], ["M9", 178.528, 75.000],
+  ["M9", 178.528, 81.000], ["M9", 178.528, 87.000], ["M9", 232.528, 21.000], ["M9", 232.528, 27.000],
+  ["M9", 232.528, 33.000], ["M9", 221.728, 21.000], ["M9", 221.728, 27.000], ["M9", 221.728, 33.000],
+  ["M9", 275.728, 75.000], ["M9", 275.728, 81.000], ["M9", 275.728, 87.000], ["M9", 264.928, 75.000],
+  ["M9", 264.928, 81.000], ["M9", 264.928, 87.000], ["M9", 318.928, 21.000], ["M9", 318.928, 27.000],
+  ["M9", 318.928, 33.000], ["M9", 308.128, 21.000], ["M9", 308.128, 27.000], ["M9", 308.128, 33.000],
+  ["M9", 362.128, 75.000], ["M9", 362.128, 81.000], ["M9", 362.128, 87.000], ["M9", 351.328, 75.000],
+  ["M9", 351.328, 81.000], ["M9", 351.328, 87.000], ["M9", 405.328, 21.000], ["M9", 405.328, 27.000],
+  ["M9", 405.328, 33.000], ["M9", 394.528, 21.000], ["M9", 394.528, 27.000], ["M9", 394.528, 33.000],
+  ["M9", 448.528, 75.000], ["M9", 448.528, 81.000], ["M9", 448.528, 87.000], ["M9", 437.728, 75.000],
+  ["M9", 437.728, 81.000], ["M9", 437.728, 87.000], ["M9", 491.728, 21.000], ["M9", 491.728, 27.000],
+  ["M9", 491.728, 33.000], ["M9", 480.928, 21.000], ["M9", 480.928, 27.000], ["M9", 480.928, 33.000],
+  ["M9", 534.928, 75.000], ["M9", 534.928, 81.000], ["M9", 534.928, 87.000], ["M9", 524.128, 75.000],
+  ["M9", 524.128, 81.000], ["M9", 524.128, 87.000], ["M9", 578.128, 21.000], ["M9", 578.128, 27.000],
+  ["M9", 578.128, 33.000], ["M9", 567.328, 21.000], ["M9", 567.328, 27.000], ["M9", 567.328, 33.000],
+  ["M9", 621.328, 75.000], ["M9", 621.328, 81.000], ["M9", 621.328, 87.000], ["M9", 610.528, 75.000],
+  ["M9", 610.528, 81.000], ["M9", 610.528, 87.000], ["M9", 664.528, 21.000], ["M9", 664.528, 27.000],
+  ["M9", 664.528, 33.000], ["M9", 653.728, 21.000], ["M9", 653.728, 27.000], ["M9", 653.728, 33.000],
+  ["M9", 707.728, 75.000], ["M9", 707.728, 81.000], ["M9", 707.728, 87.000], ["M9", 696.928, 75.000],
+  ["M9", 696.928, 81.000], ["M9", 696.928, 87.000], ["M9", 750.928, 21.000], ["M9", 750.928, 27.000],
+  ["M9", 750.928, 33.000], ["M9", 740.128, 21.000], ["M9", 740.128, 27.000], ["M9", 740.128, 33.000],
+  ["M9", 794.128, 75.000], ["M9", 794.128, 81.000], ["M9", 794.128, 87.000], ["M9", 783.328, 75.000],
+  ["M9", 783.328, 81.000], ["M9", 783.328, 87.000], ["M9", 837.328, 21.000], ["M9", 837.328, 27.000],
+  ["M9", 837.328, 33.000], ["M9", 826.528, 21.000], ["M9", 826.528, 27.000], ["M9", 826.528, 33.000]
 ]
 
 # CROSSINGS
