@@ -14,58 +14,45 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 ## State
 
 The design is **not signed off**. The RTL is frozen at 66788d1 (see the plan,
-section RTL freeze). Both levels are routed to GDS and have had a full
-`signoff run`, and every miss stands in `signoff/pending` with its figure.
-
-Figures come from these runs: function and coverage from `signoff` at both
-levels on 3094cbc (the RTL of 66788d1); the partition's layout and timing from
-its full `signoff run` on 3094cbc (`runs/bank-signoff.rst`); the top's placed
-timing from `place_repair.tcl` on 66788d1 (`runs/top-lane-register.rst`); the
-top's routed figures from its full `signoff run` on 76390da and flat timing
-from `scripts/flat_timing.tcl` on both runs (`runs/top-signoff.rst`).
+section RTL freeze). `make signoff` has run once from a clean checkout of
+7db20c2 and rebuilt both levels to GDS in 3 h 1 min (`runs/make-signoff.rst`,
+rows in `runs/signoff.csv`). The flow changes after it (repair margins, route
+repair at both levels, shift-mode hold and removal in the flow SDC, scan_in
+port buffers, a denser top grid) were measured by full `signoff run`s of
+both levels built with the flow of 537fa0a and 0995997
+(`runs/route-repair.rst`). Every remaining miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 1000 permille | 1000, also 1000 with every event in one bank | bench workload, skew |
 | Idle latency, west pins to cq | 17 cycles | 13, every bank | bench latency |
 | Idle latency, qh pins to cq | 20 cycles | 14, every bank | bench latency |
-| Bench | every run passes | 15 of 15 items | `signoff --only bench` |
-| Coverage, top | 90% lines and branches | 99.8% lines, 99.3% branches | `signoff cpe` |
-| Coverage, partition | 90% lines and branches | 100%, 100% | `signoff cpe_bank` |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | `signoff cpe` |
-| Mutants, partition | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | `signoff cpe_bank` |
-| Partition cells | 22,000 planned | 23,251 synthesized, 23,409 routed | `signoff cpe_bank` |
-| Top cells | 18,000 planned | 32,140 synthesized | `signoff cpe` |
-| Partition utilisation at RTL freeze | 52% | 53.4% placed, 56.3% routed | `make bank-check`, final database |
-| Partition outline | from 52% | 83.322 x 96.120 um | `signoff cpe_bank` |
-| Strip | 8:1 | 854.064 x 108.0 um, 7.91:1 | `scripts/check_top.tcl` on the final top |
-| Channels between partitions | at most 12 um | 10.42 um | `scripts/check_top.tcl` |
-| SLVT share | at most 25% | partition 3.4%, top 0% | final databases |
-| Partition setup, SS, 5% OCV | 0 ps | -1.4 ps (open) | `signoff cpe_bank` |
-| Partition hold, SS and FF | 0 ps | +14.2 ps, +7.1 ps | `signoff cpe_bank` |
-| Partition feedthrough | 55 ps | 56.4 ps worst (open) | `signoff cpe_bank` |
-| Partition IR drop | 1.0% | 0.63% | `signoff cpe_bank` |
-| Top setup, SS | 0 ps | -23.3 ps, 57 endpoints (open) | `signoff cpe` |
-| Top hold and removal in shift | 0 ps | -81.0 ps and -90.7 ps (open) | `signoff cpe` |
-| Top IR drop at the bump map | 2.0% | 3.71% VDD, 4.43% VSS (open) | `signoff cpe` |
-| DRC, LVS, routing | clean | clean at both levels | `signoff` at both levels |
-| Flat timing, func | 0 ps | setup -23.3 ps at SS, hold -9.0 ps at FF (open) | `scripts/flat_timing.tcl` |
-| Scan chains | every chain shifts | partition 2,974 flops pass; top: all ten chains walked | `scripts/scan_shift.sh` |
+| Coverage, top / partition | 90% lines and branches | 99.8%, 99.3% / 100%, 100% | `signoff` |
+| Mutants, top / partition | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 / 27 of 30, 18 of 20 | `signoff` |
+| Partition cells | 22,000 planned | 23,251 synthesized, 23,492 routed | `signoff cpe_bank`, route repair |
+| Top cells | 18,000 planned | 32,140 synthesized, 35,440 routed | `signoff cpe`, route repair |
+| Partition utilisation | 52% at freeze | 56.0% routed | `signoff cpe_bank`, route repair |
+| Strip, channels | 8:1, at most 12 um | 854.064 x 108.0 um, 7.91:1, 10.42 um | `scripts/check_top.tcl` |
+| SLVT share | at most 25% | partition 3.5%, top 0% | final databases |
+| Partition setup, SS | 0 ps | met; feedthroughs -4.7 ps on 7 of 634 (open) | `signoff cpe_bank`, route repair |
+| Partition hold, FF | 0 ps | +3.1 ps | `signoff cpe_bank`, route repair |
+| Partition clock slew, TT | 60 ps | 75.9 ps at 4 pins (open) | `signoff cpe_bank`, route repair |
+| Partition IR drop | 1.0% | 0.51% | `signoff cpe_bank`, route repair |
+| Top setup, SS | 0 ps | -8.8 ps, 5 endpoints (open; -21.3 ps in make signoff) | `signoff cpe`, route repair |
+| Top hold and removal, both modes | 0 ps | +8.2 ps worst | `signoff cpe`, route repair |
+| Top slew, port buffers, clocks | limits | met | `signoff cpe`, route repair |
+| Top IR drop at the bump map | 2.0% | 1.46% (3.71% and 4.43% on the old grid) | `signoff cpe`, route repair |
+| DRC, LVS, routing | clean | clean at both levels | `signoff` |
+| Flat timing | 0 ps | setup -8.8 ps at SS (open); hold +0.4 ps at FF | `scripts/flat_timing.tcl`, route repair |
+| Scan chains | every chain shifts | all ten top chains and the partition pass | `scripts/scan_shift.sh` (Verilator) |
 | Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
 
-Closed: the specification, review table and models; the bench, coverage and
-mutants at both levels; both levels through GDS with DRC, LVS and routing
-clean; the floorplan targets of both levels (strip 7.91:1, channels); the
-four-state reset simulation and the partition's scan shift simulation.
-
-Open, each with its figure in `signoff/pending`: setup at both levels (-1.4 ps
-in the partition, -23.3 ps at the top), slew at both levels, shift-mode hold
-and reset removal at the top, the top's IR drop, the top's build from the
-final partition LEF, the partition feedthrough budget, and the flat hold miss
-at FF. The top's structure and crossings entries were added after its full
-run and pass with `--only`. The top's scan shift simulation has walked every
-chain but its shift of a pattern through them had not finished at this
-commit.
+Open: the partition's feedthroughs (-4.7 ps, the router puts parts of the
+84 um nets on M4) and its clock slew at TT, the top's setup (-8.8 ps, lost in
+the full reroute after the route repair), the partition level's own PASS,
+and the record of this commit's figures, which the next `make signoff`
+writes. The top's layout picture above and the partition's in the plan are
+of these runs (`scripts/layout_image.tcl`).
 
 ## Layout of the repository
 
@@ -96,7 +83,8 @@ The test command is
 
 which runs the bench, coverage and mutants of both levels with `signoff`, the
 four-state reset simulation, the partition flow through global placement with
-its floorplan check and scan shift simulation, and `signoff --early` on the
+its floorplan check and scan shift simulation, the own checks on their bad
+inputs, and `signoff --early` on the
 placed partition and on the top's synthesized netlist.
 
 `make signoff` builds both levels from the checkout to GDS (`bank-views`,
@@ -112,7 +100,8 @@ The own checks, for what `signoff` does not measure:
 | Script | Checks |
 |---|---|
 | `scripts/reset_sim.sh` | no control output unknown after each reset, Icarus, both levels |
-| `scripts/scan_shift.sh` | a pattern shifted through every chain of a netlist |
+| `scripts/scan_shift.sh` | a pattern shifted through every chain of a netlist, in Verilator with cell models written from the kit's Liberty |
+| `scripts/check_cases.sh` | each own check fails on its bad input from `tests/cases/` (in CI) |
 | `scripts/check_floorplan.tcl` | partition utilisation, keep-outs, pin sides, macro orientation, chain, layers |
 | `scripts/check_top.tcl` | strip aspect, channels, pin sides, SLVT share |
 | `scripts/flat_timing.tcl` | both levels' final netlists with each copy's SPEF |
