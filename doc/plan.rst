@@ -582,8 +582,18 @@ Floorplan
   a 5 um routing channel on its pin side. B1 and B2 sit north of them and
   the queue fills the middle.
 * Partition pins. The bus pins use the west and east edges above the SRAMs
-  (y from 34 um to the north edge), on M4 and M6. ``clk`` is centred on the north edge,
+  (y from 37.7 um to 2 um below the north edge). A feedthrough pair (a west
+  pin and the east pin that continues it) stands on M6 where the band has an
+  M6 slot, at every second track clear of the straps, and on M4 otherwise:
+  366 pairs on M6 and 200 on M4. The eastward pairs (evt, ret, take) take
+  the lowest M6 slots, next to the directory, and the westward pairs (passed
+  head and status lanes) the rest. The bank's own bus pins (bank bit 0,
+  lane 0) are on M4. Each crossing is routed straight on its pin's layer
+  from the buffer at its input pin. ``clk`` is centred on the north edge,
   with the reset, scan and test pins beside it on M5.
+* The top's M6 straps have the partition's pitch (5.4 um) and heights, so
+  that in the channels they stand in line with the partition's straps and
+  clear of every crossing.
 * Top pins. rx, db, the register port, ``rst_n``, ``reg_clk``,
   ``reg_rst_n`` and the test pins on the west edge. ``cq_*`` and ``cr_*`` on
   the south edge within the top logic (x up to 70 um). ``qh_*`` on the north
@@ -601,6 +611,10 @@ Clocks and resets
   edge, and a branch of matched delay feeds the top logic. The trunk buffers
   are placed by script and CTS builds only the leaf trees. The top balances
   each partition's insertion delay from its abstract.
+* Inside the partition, each SRAM's two clock pins get a leaf buffer of their
+  own beside the register leaf nearest them, driven from the same net, so the
+  SRAMs are clocked at the depth of the flops around them without loading a
+  register leaf.
 * ``reg_clk`` feeds only the register port side in the top logic.
 * Synchronizers, reset synchronizers (``cpe_reset_sync``) and clock gates are
   behind wrappers. A clock gate opens on ``scan_en`` and during reset.

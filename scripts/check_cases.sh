@@ -48,6 +48,17 @@ for case in scan_cut_link scan_enable_stuck; do
   expect_failure "$case" bash scripts/scan_shift.sh --top cpe_bank --name "case-$case" --chain scan_in:scan_out "$out/$case.v"
 done
 
+# FLOORPLAN CHECK
+CASE_IN=$database CASE_OUT=$out/feedthrough_on_m4.odb \
+  openroad -no_init -no_splash -exit -threads 4 tests/cases/feedthrough_on_m4.tcl > "$out/feedthrough_on_m4_edit.log" 2>&1
+if [ ! -s "$out/feedthrough_on_m4.odb" ]; then
+  echo "case feedthrough_on_m4: the edit wrote no database (see $out/feedthrough_on_m4_edit.log)"
+  failed=1
+else
+  expect_failure feedthrough_on_m4 env CHECK_DB=$out/feedthrough_on_m4.odb \
+    openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+fi
+
 if [ "$failed" -ne 0 ]; then
   echo "cases: FAIL"
   exit 1

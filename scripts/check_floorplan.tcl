@@ -104,7 +104,8 @@ if {$utilization > 55.0 || $utilization < 45.0} {
 }
 
 # PINS
-# West and east buses stand on M4 or M6, and each east pin faces the west pin that continues it.
+# Each east pin faces the west pin that continues it. The eastward feedthroughs (evt, ret, take)
+# cross on M6, and the westward ones on M6 as far as the band's slots go, then on M4.
 # A west bus has as many more bits as stop in this bank, so west bit i continues as east bit i
 # less the difference of the widths.
 set pins [dict create]
@@ -143,6 +144,9 @@ dict for {name pin} $pins {
     set expected [expr {$edge eq "w" ? "west" : "east"}]
     if {$side ne $expected || $layer ni {M4 M6}} {
       fail "$name is on the $side edge on $layer"
+    }
+    if {$edge eq "e" && $group in {evt ret take} && $layer ne "M6"} {
+      fail "eastward feedthrough pin $name is on $layer, not M6"
     }
     if {$edge eq "e"} {
       set west_bus "${group}_w_$field"

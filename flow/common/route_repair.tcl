@@ -97,6 +97,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 930 "[llength $changed] cells new or resized, $rerouted nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+source_step_tcl PRE DETAIL_ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log
 if {![design_is_routed]} {

@@ -27,11 +27,16 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ASAP7_USE_VT = LVT RVT
 
-# PARTITION VIEWS
-export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/cpe_bank.lef
+# PARTITION VIEWS AND SLVT
+# The mapper gets LVT and RVT only. The repair stages get SLVT as well, for threshold swaps on
+# the paths that need them; scripts/check_top.tcl holds the share to the specification's 25%.
+export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/cpe_bank.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/cpe_bank_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/cpe_bank_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) \
+                        $(ABSTRACT_DIR)/cpe_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) \
+                        $(ABSTRACT_DIR)/cpe_bank_fast.lib
 export CPE_BANK_SLOW_LIB = $(ABSTRACT_DIR)/cpe_bank_slow.lib
 export CPE_BANK_FAST_LIB = $(ABSTRACT_DIR)/cpe_bank_fast.lib
 
@@ -74,6 +79,12 @@ export HOLD_SLACK_MARGIN = 10
 # over the 2,700 lane-buffer endpoints took over ten minutes for a few picoseconds.
 export TNS_END_PERCENT = 10
 
+# THRESHOLD SWAP
+# After the route repair, the cells on paths within 5 ps of the period go to SLVT, except where
+# their hold slack is under 10 ps: flat hold reads 4 to 6 ps worse than the top alone.
+export SWAP_SETUP_MARGIN = 5
+export SWAP_HOLD_GUARD = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -81,4 +92,4 @@ export MAX_ROUTING_LAYER = M7
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 export GDS_ALLOW_EMPTY = fakeregfile.*
-export ADDITIONAL_GDS = $(CPE_BANK_GDS)
+export ADDITIONAL_GDS = $(CPE_BANK_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

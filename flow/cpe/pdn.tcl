@@ -8,7 +8,12 @@ define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {1.50}
-add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {4.32} -offset {1.504}
+# The M6 straps keep the partitions' pitch and heights, so that in the channels they stand in line
+# with the partitions' own straps and clear of every feedthrough pin, which is placed clear of
+# those. At 4.32 um they crossed the M6 bus crossings in every channel. The offset is the
+# partitions' first strap centre (origin 1.92 um, core margin 1.08 um, strap offset 0.513 um)
+# less the top's core bottom (1.89 um).
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {1.623}
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.48} -pitch {5.4} -offset {2.0}
 # M8 and M9 carry no signals. With M8 pairs every 21.6 um the supply current ran up to 10.8 um
 # along the thin M7 straps to each partition's M6 pins, and the drop reached 4.4% against 2%.

@@ -115,10 +115,12 @@ $(CPE_BUILD)/detail_routed.odb: $(CPE_BUILD)/grt.odb
 	$(CPE_ORFS) do-5_2_route
 	cp $(CPE_RESULTS)/5_2_route.odb $@
 
-# ROUTE REPAIR AND FILLER CELLS
-# Slew, setup and hold are repaired once more on extracted parasitics, and only the nets that
-# changed are routed again. The repair starts from the detailed route's own database each time.
-$(eval $(call stamp,cpe_route_repair,flow/common/route_repair.tcl constraints/cpe_flow.sdc constraints/cpe_func.sdc))
+# ROUTE REPAIR, THRESHOLD SWAP AND FILLER CELLS
+# Slew, setup and hold are repaired once more on extracted parasitics, and every signal net is
+# routed again from its guides. The setup that the new wires lose is then won back by swapping
+# cells on the failing paths to SLVT, which changes no wire. The repair starts from the detailed
+# route's own database each time.
+$(eval $(call stamp,cpe_route_repair,flow/common/route_repair.tcl flow/common/threshold_swap.tcl constraints/cpe_flow.sdc constraints/cpe_func.sdc))
 
 top-route: $(CPE_BUILD)/routed.odb
 
@@ -126,6 +128,8 @@ $(CPE_BUILD)/routed.odb: $(CPE_BUILD)/detail_routed.odb $(STAMPS)/cpe_route_repa
 	cp $(CPE_BUILD)/detail_routed.odb $(CPE_RESULTS)/5_2_route.odb
 	$(CPE_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_flow.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
+	$(CPE_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_flow.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/threshold_swap.tcl RUN_LOG_NAME_STEM=5_2_threshold_swap run
 	$(CPE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CPE_RESULTS)/5_route.odb $@
 

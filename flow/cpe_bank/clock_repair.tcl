@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The leaves of the ungated register tree are found by walking the tree from the clock pin
-# through buffers only, so that an SRAM never lands behind a clock gate. Each SRAM joins the leaf
-# whose buffer stands nearest its clock pins and is then clocked with the flops around it.
+# through buffers only, so that an SRAM never lands behind a clock gate.
+
 set nets [list [[$block findBTerm clk] getNet]]
 set leaves {}
 while {[llength $nets]} {
@@ -31,8 +31,18 @@ while {[llength $nets]} {
   }
 }
 
+# Each SRAM gets a leaf buffer of its own, of the register leaves' cell, beside the leaf buffer
+# nearest its clock pins and driven from the same net, so that it is clocked at the same depth of
+# the tree as the flops around it. Joined to that leaf instead, the SRAM's two clock pins and the
+# wire into its pin channel took the leaf's flops to 76 ps of slew at TT against 60 ps.
+set sram_insts {}
 foreach iterm $::sram_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend sram_insts [[$iterm getInst] getName] $iterm
+}
+set site [[lindex [$block getRows] 0] getSite]
+set number 0
+dict for {name iterms} $sram_insts {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set nearest ""
   foreach net $leaves {
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
@@ -42,9 +52,21 @@ foreach iterm $::sram_clock_pins {
       set best $distance
     }
   }
-  $iterm connect $nearest
-  puts [format "Clock: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [ord::dbu_to_microns $best]]
+  set leaf_buffer [[$nearest getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$number"]
+  set net [odb::dbNet_create $block "clknet_sram_$number"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation [expr {$x - [$site getWidth] * 8}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock: %s on clkbuf_sram_%d beside %s, %.1f um from its clock pins" $name $number \
+    [$leaf_buffer getName] [ord::dbu_to_microns $best]]
+  incr number
 }
 estimate_parasitics -placement
 

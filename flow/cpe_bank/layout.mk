@@ -21,6 +21,11 @@ export POST_CTS_TCL = $(BANK_FLOW_DIR)/clock_repair.tcl
 # kept to the low-resistance layers.
 export ENABLE_RESISTANCE_AWARE = 1
 
+# DETAILED ROUTE
+# The crossings still ran mostly on M4 in the band above the SRAMs, so their guides are replaced
+# by straight M6 runs before each detailed route, the route repair's included.
+export PRE_DETAIL_ROUTE_TCL = $(BANK_FLOW_DIR)/feedthrough_guides.tcl
+
 # TYPICAL CORNER
 # Only the views are written at this corner. The flow itself times slow and fast.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(TC_NLDM_LIB_FILES_T)) $(SRAM_LIB)

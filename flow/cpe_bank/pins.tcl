@@ -35,7 +35,7 @@ foreach bterm [$block getBTerms] {
 # Each west pin and the east pin that continues it share one height and layer, so a crossing of
 # the channel between partitions is a straight wire. A west bus is wider than its east bus by
 # the bits that stop in this bank (bank bit 0, lane 0), so west bit i continues as east bit i
-# less that difference. Buses run from the south, next to the directory, to the north.
+# less that difference.
 set edge_pins {}
 foreach group {evt ret take head stat} {
   dict for {west indices} $bits {
@@ -59,42 +59,87 @@ foreach group {evt ret take head stat} {
 }
 
 # EDGE SLOTS
-# The band above the SRAM row takes every pin of both edges. Pins use every second track of M4
-# and M6, and are spread evenly over the band.
+# A feedthrough crosses the whole partition, 84 um, and has 55 ps for it, so the pairs take
+# every second M6 track of the band above the SRAM row first (11.9 ohm/um against about 20 on
+# M4). The band has fewer M6 slots than pairs, and the rest of the pairs and the bank's own pins
+# take M4 slots spread over the band. The height beside the SRAM row stays free of pins: with
+# pairs there as well, the head lanes reached the top logic low on its east side and the top's
+# global route overflowed.
 set band_bottom [expr {$core_bottom + $sram_height + $::env(MACRO_ROWS_HALO_Y) + 1.0}]
 set band_top [expr {$die_height - 2.0}]
 set strap_start [expr {$core_bottom + $::env(BANK_M6_STRAP_OFFSET)}]
 set strap_extent [expr {2 * $::env(BANK_M6_STRAP_WIDTH) + $::env(BANK_M6_STRAP_SPACING)}]
 
-set slots {}
+set m4_slots {}
 for {set y 0.012} {$y < $band_top} {set y [expr {$y + 0.096}]} {
   if {$y > $band_bottom} {
-    lappend slots [list $y M4 0.024]
+    lappend m4_slots [list $y M4 0.024]
   }
 }
+set m6_slots {}
 for {set y 0.016} {$y < $band_top} {set y [expr {$y + 0.128}]} {
   if {$y > $band_bottom && [clear_of_straps $y $strap_start $::env(BANK_M6_STRAP_PITCH) $strap_extent]} {
-    lappend slots [list $y M6 0.032]
+    lappend m6_slots [list $y M6 0.032]
   }
 }
-set slots [lsort -real -index 0 $slots]
 
-set pin_count [llength $edge_pins]
-set slot_count [llength $slots]
-if {$slot_count < $pin_count} {
-  utl::error FLW 901 "Bank pins: $pin_count edge pins for $slot_count slots"
+# PAIR ORDER
+# The eastward pairs (evt, ret, take) take the lowest M6 slots, next to the directory at the
+# south end of the band. The westward pairs (passed head and status lanes) take the other M6
+# slots and then M4 slots, in height order.
+set own_pins {}
+set eastward {}
+set westward {}
+foreach pins $edge_pins {
+  lassign $pins west east
+  if {$east eq ""} {
+    lappend own_pins $west
+  } elseif {[regexp {^(evt|ret|take)_} $west]} {
+    lappend eastward $pins
+  } else {
+    lappend westward $pins
+  }
 }
-puts "Bank pins: $pin_count edge pins on $slot_count slots of M4 and M6"
+set own_count [llength $own_pins]
+set m4_count [expr {[llength $westward] + [llength $eastward] - [llength $m6_slots]}]
+if {[llength $eastward] > [llength $m6_slots] || $m4_count + $own_count > [llength $m4_slots]} {
+  utl::error FLW 901 "Bank pins: [llength $eastward] eastward and [llength $westward] westward pairs,\
+    $own_count own pins for [llength $m6_slots] M6 and [llength $m4_slots] M4 slots"
+}
+set own_slots {}
+set free_m4 {}
+set own_picks {}
+for {set number 0} {$number < $own_count} {incr number} {
+  dict set own_picks [expr {$number * [llength $m4_slots] / $own_count}] 1
+}
+for {set index 0} {$index < [llength $m4_slots]} {incr index} {
+  if {[dict exists $own_picks $index]} {
+    lappend own_slots [lindex $m4_slots $index]
+  } else {
+    lappend free_m4 [lindex $m4_slots $index]
+  }
+}
+set west_slots [lrange $m6_slots [llength $eastward] end]
+for {set number 0} {$number < $m4_count} {incr number} {
+  lappend west_slots [lindex $free_m4 [expr {$number * [llength $free_m4] / $m4_count}]]
+}
+set west_slots [lsort -real -index 0 $west_slots]
+set pairs [concat $eastward $westward]
+set pair_slots [concat [lrange $m6_slots 0 [expr {[llength $eastward] - 1}]] $west_slots]
+puts "Bank pins: [llength $pairs] feedthrough pairs, [llength $m6_slots] on M6 and $m4_count on M4,\
+  $own_count own pins on M4"
 
 # WEST AND EAST EDGES
 set length 0.192
-for {set number 0} {$number < $pin_count} {incr number} {
-  lassign [lindex $edge_pins $number] west east
-  lassign [lindex $slots [expr {$number * $slot_count / $pin_count}]] y layer width
+foreach pins $pairs slot $pair_slots {
+  lassign $pins west east
+  lassign $slot y layer width
   place_pin -pin_name $west -layer $layer -location [list [expr {$length / 2}] $y] -pin_size [list $length $width]
-  if {$east ne ""} {
-    place_pin -pin_name $east -layer $layer -location [list [expr {$die_width - $length / 2}] $y] -pin_size [list $length $width]
-  }
+  place_pin -pin_name $east -layer $layer -location [list [expr {$die_width - $length / 2}] $y] -pin_size [list $length $width]
+}
+foreach name $own_pins slot $own_slots {
+  lassign $slot y layer width
+  place_pin -pin_name $name -layer $layer -location [list [expr {$length / 2}] $y] -pin_size [list $length $width]
 }
 
 # NORTH EDGE

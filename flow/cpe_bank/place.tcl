@@ -33,9 +33,10 @@ puts "Place: $feedthroughs feedthroughs buffered"
 
 # TAPPED FEEDTHROUGHS
 # A bus that the bank also reads, such as the event data, got an input and an output buffer from
-# buffer_ports. The output buffer is removed, so that the input buffer drives the wire to the
-# east pin as on the other feedthroughs, and it gets their size. Left at BUFx4f, repair stopped
-# at BUFx6f, which missed by 0.5 ps once extracted.
+# buffer_ports. The output buffer is moved onto the input port's net and gets the feedthrough
+# size, so that it alone drives the wire to the east pin and the input buffer drives only the
+# bank's own loads. A crossing then has no branch, and its guides can hold it to M6
+# (feedthrough_guides.tcl).
 set untapped 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -51,17 +52,16 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  if {![llength [[[[$driver getInst] findITerm A] getNet] getBTerms]]} {
+  set input_net [[[$driver getInst] findITerm A] getNet]
+  if {![llength [$input_net getBTerms]]} {
     continue
   }
-  $bterm disconnect
-  odb::dbInst_destroy $output_buffer
-  odb::dbNet_destroy $net
-  $bterm connect $middle
-  [$driver getInst] swapMaster $feedthrough_master
+  [$output_buffer findITerm A] disconnect
+  [$output_buffer findITerm A] connect $input_net
+  $output_buffer swapMaster $feedthrough_master
   incr untapped
 }
-puts "Place: $untapped output buffers removed from tapped feedthroughs"
+puts "Place: $untapped tapped feedthroughs split from the bank's own loads"
 
 # PORT BUFFERS AT THE PINS
 # Each port buffer stands at its pin, so a feedthrough is driven across the partition by its own
@@ -73,29 +73,36 @@ set row_height [$site getHeight]
 set pinned 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0
+      || ([$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] != 1)} {
     continue
   }
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    lappend buffers [$iterm getInst]
+  }
+  if {[llength [lsearch -all -inline -not -glob [lmap inst $buffers {[$inst getMaster] getName}] BUF*]]} {
     continue
   }
   # A feedthrough buffer stays at its input pin.
+  set inst [lindex $buffers 0]
   if {[$bterm getIoType] eq "OUTPUT" && [llength [[[$inst findITerm A] getNet] getBTerms]]} {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax] - $height) / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
-  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr pinned
+  foreach inst $buffers {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax] - $height) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr pinned
+  }
 }
 puts "Place: $pinned port buffers placed at their pins"
 

@@ -83,15 +83,18 @@ $(BANK_BUILD)/global_routed.odb: $(BANK_BUILD)/clocked.odb
 	cp $(BANK_RESULTS)/5_1_grt.odb $@
 
 # DETAILED ROUTE
+$(eval $(call stamp,bank_route,flow/cpe_bank/feedthrough_guides.tcl))
+
 bank-route: $(BANK_BUILD)/routed.odb
 
-$(BANK_BUILD)/routed.odb: $(BANK_BUILD)/global_routed.odb
+$(BANK_BUILD)/routed.odb: $(BANK_BUILD)/global_routed.odb $(STAMPS)/bank_route.sha
 	$(BANK_ORFS) do-5_2_route
 	cp $(BANK_RESULTS)/5_2_route.odb $@
 
 # ROUTE REPAIR, FILL, FINAL REPORT AND GDS
-# Slew, setup and hold are repaired once more on extracted parasitics, and only the nets that
-# changed are routed again. The repair starts from the detailed route's own database each time.
+# Slew, setup and hold are repaired once more on extracted parasitics, and every signal net is
+# routed again from its guides. The repair starts from the detailed route's own database each
+# time.
 $(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl flow/common/route_repair.tcl constraints/cpe_bank_flow.sdc constraints/cpe_bank_func.sdc))
 
 bank-final: $(BANK_BUILD)/final.gds

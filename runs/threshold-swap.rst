@@ -1,0 +1,77 @@
+===================================================
+Threshold swap and a wire-keeping route repair, top
+===================================================
+
+The routed top of the route-repair runs missed setup by 8.8 ps on five lane
+buffer endpoints (``u_issue.gen_lane[5].u_lane.count[1]`` into
+``entry_word[2][10]``). The route repair had reached +1.5 ps on its own
+estimates and lost it in the full reroute that follows it. The top had no
+SLVT cell, and its flow had no SLVT library to swap to.
+
+Threshold swap
+==============
+
+ASAP7's LVT, RVT and SLVT cells share footprint and pins and differ only in
+the threshold layer, so a swap on a routed database needs no new wire. The
+new stage ``flow/common/threshold_swap.tcl`` runs after the route repair. It
+reads the route repair's extraction of the same wires, takes the worst path
+to every endpoint within 5 ps of the period and swaps each logic cell on it
+to SLVT. A cell whose pins have less than 10 ps of hold slack keeps its
+threshold, and flops and clock cells are never swapped.
+
+We ran it on the routed top of the route-repair runs (dev build, flow of
+0995997), with the SLVT LEF read in by a test copy of the script, since that
+database was made without it::
+
+  THRESHOLD SWAP before: setup -8.8 ps, hold 8.2 ps, setup endpoints 5, hold endpoints 0
+  THRESHOLD SWAP pass 1, 29 cells: setup 2.2 ps, hold 8.2 ps, setup endpoints 0, hold endpoints 0
+  THRESHOLD SWAP pass 2, 0 cells: setup 2.2 ps, hold 8.2 ps, setup endpoints 0, hold endpoints 0
+  [INFO FLW-0940] 29 cells swapped to SLVT, 0 kept for hold; SLVT 29 of 34942 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow SDC, extracted)
+     - Before
+     - After
+   * - Setup WNS, SS
+     - -8.8 ps, 5 endpoints
+     - +2.2 ps
+   * - Hold WNS, FF
+     - +8.2 ps
+     - +8.2 ps
+   * - SLVT cells
+     - 0
+     - 29 of 34,942
+
+The top's flow now reads the SLVT libraries in its slow and fast lists, with
+the SLVT LEF and GDS, so repair at every stage can swap as well. The mapper
+still gets LVT and RVT only. These figures are the stage's own. The
+sign-off figures of the rebuilt top are in the run records that follow.
+
+Route repair that keeps wires
+=============================
+
+The route repair routes every signal net again from its guides, and the
+first attempt to route only the changed nets had failed. Its log (top, 489
+cells new or resized, 786 nets changed) shows why it failed. Track
+assignment covered every net of the design, 176,771 vertical and 130,426
+horizontal wires, as many as in a full route (174,907 and 128,217). The
+router had rerouted every net from the guides stored in the database while
+the old wires were still in place, and the first pass reached 500,398
+violations at 20% (a full route has 2,881 there).
+
+A second attempt cleared the guides of the 39,575 nets that kept their wires
+and removed the wires of the changed nets only (route repair of the same
+routed top, 187 cells new or resized, 339 nets changed). Track assignment
+then covered only the changed nets (4,851 vertical and 3,291 horizontal
+wires), but the first pass still reached 535,188 violations at 20%, and we
+stopped the run. The router of this build does not take kept wires as
+routed nets of their own. The misses come from how it reads them, not from
+rerouting the rest.
+
+The full reroute therefore stays in the route repair, and the threshold swap
+after it wins back what the reroute loses without touching a wire. Holding
+the other nets' wires as special nets while the changed nets are routed, and
+splicing the result back, is the remaining way to keep them and was not
+tried.
