@@ -21,6 +21,7 @@ endef
 
 include flow/cpe_bank/rules.mk
 include flow/cpe/rules.mk
+include flow/views.mk
 
 # FUNCTION
 function:
@@ -32,9 +33,9 @@ model:
 	bash murphi/run.sh
 
 # SIGN-OFF
-# Both levels from the checkout to GDS, then the sign-off command at each level, flat timing and
-# the own checks. It takes hours and runs outside CI.
-signoff: bank-views top-final
+# Both levels from the checkout to GDS and their hand-off views, then the sign-off command at each
+# level, flat timing and the own checks. It takes hours and runs outside CI.
+signoff: bank-views top-final views
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 test: ci

@@ -59,6 +59,47 @@ else
     openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 fi
 
+# TIMING ABSTRACT
+# The partition's slow abstract is written from the placed database by the views' own script, with
+# placement parasitics, and must agree with flat timing on the evt_e_tag feedthroughs. The edit
+# then lengthens those arcs by 100 ps, which the check must report.
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+views=$out/views/cpe_bank
+mkdir -p "$views"
+libs=$(make -s --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD/flow/cpe_bank/config.mk" \
+  print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')
+VIEW_LIBS="$libs" CASE_DB=$database CASE_VIEWS=$views FLOW_HOME=$flow_home \
+  openroad -no_init -no_splash -exit -threads 3 tests/cases/views_placed.tcl > "$out/views_placed.log" 2>&1
+VIEW_LIBS="$libs" VIEW_DESIGN=cpe_bank VIEW_CORNER=slow VIEW_DIR=$views VIEW_WORK=$out VIEW_DB=$database \
+  VIEW_SPEF=$views/cpe_bank_slow.spef VIEW_SDC=constraints/cpe_bank_func.sdc \
+  openroad -no_init -no_splash -exit -threads 3 flow/views/timing.tcl > "$out/views_model.log" 2>&1
+if [ ! -s "$views/cpe_bank_slow.lib" ]; then
+  echo "case views_feedthrough_delay: no abstract written from $database (see $out/views_model.log)"
+  failed=1
+else
+  FLOW_HOME=$flow_home CHECK_DESIGN=cpe_bank CHECK_VIEWS=$out/views CHECK_CORNERS=slow CHECK_WORK=$out/views_clean \
+    sta -no_init -exit scripts/check_views.tcl > "$out/views_clean.log" 2>&1
+  mkdir -p "$out/views_bad"
+  sed -f tests/cases/views_feedthrough_delay.sed "$views/cpe_bank_slow.lib" > "$out/views_bad/cpe_bank_slow.lib"
+  if ! grep -q "VIEWS cpe_bank slow" "$out/views_clean.log"; then
+    echo "case views_feedthrough_delay: the check did not run on the clean abstract (see $out/views_clean.log)"
+    failed=1
+  elif grep -q "^MISS slow evt_e_tag" "$out/views_clean.log"; then
+    echo "case views_feedthrough_delay: evt_e_tag misses on the clean abstract already"
+    failed=1
+  elif cmp -s "$views/cpe_bank_slow.lib" "$out/views_bad/cpe_bank_slow.lib"; then
+    echo "case views_feedthrough_delay: the edit does not apply to this abstract"
+    failed=1
+  else
+    expect_failure views_feedthrough_delay env FLOW_HOME=$flow_home CHECK_DESIGN=cpe_bank CHECK_VIEWS=$out/views \
+      CHECK_MODELS=$out/views_bad CHECK_CORNERS=slow CHECK_WORK=$out/views_bad sta -no_init -exit scripts/check_views.tcl
+    if ! grep -q "^MISS slow evt_e_tag" "$out/views_feedthrough_delay.log"; then
+      echo "case views_feedthrough_delay: the check failed without naming evt_e_tag"
+      failed=1
+    fi
+  fi
+fi
+
 if [ "$failed" -ne 0 ]; then
   echo "cases: FAIL"
   exit 1

@@ -1,0 +1,16 @@
+set design $::env(VIEW_DESIGN)
+set mode $::env(VIEW_MODE)
+
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
+
+# MODE CONSTRAINTS
+# The port budgets are set against the mean clock arrival at the port registers, which the SDC
+# finds with a helper of the sign-off installation. Written back out, each budget names its
+# reference register, so the file reads without that helper.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+write_sdc -no_timestamp -digits 4 $::env(VIEW_DIR)/${design}_$mode.sdc
