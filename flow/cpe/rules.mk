@@ -122,6 +122,10 @@ $(CPE_BUILD)/detail_routed.odb: $(CPE_BUILD)/grt.odb
 # route's own database each time.
 $(eval $(call stamp,cpe_route_repair,flow/common/route_repair.tcl flow/common/threshold_swap.tcl constraints/cpe_flow.sdc constraints/cpe_func.sdc))
 
+# The platform's filler list follows ASAP7_USE_VT and leaves out SLVT, which repair now places,
+# and filler placement then stops (DPL-0050). The partition's list holds all three.
+CPE_FILL_CELLS := $(BANK_FILL_CELLS)
+
 top-route: $(CPE_BUILD)/routed.odb
 
 $(CPE_BUILD)/routed.odb: $(CPE_BUILD)/detail_routed.odb $(STAMPS)/cpe_route_repair.sha
@@ -130,7 +134,7 @@ $(CPE_BUILD)/routed.odb: $(CPE_BUILD)/detail_routed.odb $(STAMPS)/cpe_route_repa
 	  RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
 	$(CPE_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_flow.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/threshold_swap.tcl RUN_LOG_NAME_STEM=5_2_threshold_swap run
-	$(CPE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CPE_ORFS) FILL_CELLS="$(CPE_FILL_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CPE_RESULTS)/5_route.odb $@
 
 # FINAL DATABASE, SPEF AND GDS
@@ -141,7 +145,7 @@ $(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl flow/cpe/rename.tcl $(wildca
 top-final: $(CPE_BUILD)/final.odb
 
 $(CPE_BUILD)/final.odb: $(CPE_BUILD)/routed.odb $(STAMPS)/cpe_final.sha
-	$(CPE_ORFS) CPE_BANK_GDS=$(CURDIR)/$(CPE_BANK_GDS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(CPE_ORFS) CPE_BANK_GDS=$(CURDIR)/$(CPE_BANK_GDS) FILL_CELLS="$(CPE_FILL_CELLS)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	RENAME_DB=$(CPE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(CPE_BUILD)/rename.log flow/cpe/rename.tcl
 	cp $(CPE_RESULTS)/6_final.odb $@
