@@ -11,4 +11,5 @@ logic.
 
    interface
    plan
+   integration
    design_review

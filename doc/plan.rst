@@ -667,6 +667,7 @@ pins. That grid dropped 3.71% on VDD and 4.43% on VSS. Lowering each layer's
 resistance tenfold in a copy of the analysis showed M7 as the main cause
 (1.26% on VDD), so M8 pairs now stand every 5.4 um and the run along M7 is
 at most 2.7 um.
+
 * Partitions route signals up to M6, the top up to M7.
 * Static IR drop is shared out as 1.0% within a partition and 2.0% at the
   top, 3% in all, with 1.5 mW for each SRAM.

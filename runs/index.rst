@@ -160,6 +160,96 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,218
+   * - `make-signoff`_
+     - cpe_bank
+     - 7db20c2
+     - make signoff, clean
+     - -1.4
+     - not read
+     - +7.1
+     - 0
+     - 0
+     - 3,388
+   * - `make-signoff`_
+     - cpe
+     - 7db20c2
+     - make signoff, clean
+     - -21.3
+     - not read
+     - -98.2 (shift removal)
+     - 0
+     - 0
+     - 5,211
+   * - `route-repair`_
+     - cpe_bank
+     - 0995997 flow, dev build
+     - sign-off, routed
+     - -4.7 (feedthroughs)
+     - not read
+     - +3.1
+     - 0
+     - 0
+     - 3,398
+   * - `route-repair`_
+     - cpe
+     - 537fa0a and 0995997 flow, dev build
+     - sign-off, routed
+     - -8.8
+     - -26.5
+     - +8.2
+     - 0
+     - 0
+     - not read
+   * - `threshold-swap`_
+     - cpe
+     - e441de0 stage on the route-repair top
+     - stage report, routed
+     - +2.2
+     - 0
+     - +8.2
+     - 0
+     - not run
+     - not read
+   * - `feedthrough-pins`_ (pins over the whole height)
+     - cpe_bank
+     - dev build, before e441de0
+     - sign-off, routed
+     - -10.2 (feedthroughs)
+     - -28.9
+     - +9.5
+     - 0
+     - 0
+     - 3,405
+   * - `feedthrough-pins`_ (same pins)
+     - cpe
+     - dev build, before e441de0
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 1,675
+     - not routed
+     - not read
+   * - `make-signoff`_ (second run)
+     - cpe_bank
+     - e441de0
+     - make signoff, clean
+     - -4.1 (feedthroughs)
+     - -14.1
+     - +8.2
+     - 0
+     - 0
+     - 3,404
+   * - `make-signoff`_ (second run)
+     - cpe
+     - e441de0, last stages at e86c146
+     - sign-off, routed
+     - +2.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,274
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
@@ -174,3 +264,7 @@ standard-cell area without fill, taps or macros.
 .. _top-clock-tree: top-clock-tree.rst
 .. _bank-signoff-second: bank-signoff.rst
 .. _top-signoff: top-signoff.rst
+.. _make-signoff: make-signoff.rst
+.. _route-repair: route-repair.rst
+.. _threshold-swap: threshold-swap.rst
+.. _feedthrough-pins: feedthrough-pins.rst

@@ -96,3 +96,86 @@ top build is gone. Flat timing (``scripts/flat_timing.tcl``):
    * - shift, FF
      - not judged
      - -93.7
+
+Second run, e441de0
+===================
+
+``make signoff NUM_CORES=8`` ran on a fresh clone of e441de0 with an empty
+``build/`` folder. The partition went from RTL to its views in 90 minutes.
+The top then stopped after 145 minutes in filler placement::
+
+  [ERROR DPL-0050] No fillers found for SLVTN.
+
+The top's filler list followed ``ASAP7_USE_VT``, which has no SLVT, while
+repair now places SLVT cells. e86c146 gives the top the partition's list of
+all three thresholds. To save a full rerun, the rest was run by hand
+in the same build folder at e86c146: filler placement with that list
+(89,914 fillers), then ``make top-final``. The steps of ``scripts/signoff.sh``
+were then started by hand and side by side, not by ``make signoff``. The
+partition's sign-off run had been made earlier on the same final database,
+without ``--record``, and flat timing read it.
+
+The top's route repair and threshold swap reported::
+
+  ROUTE REPAIR before: setup -17.9 ps, hold -4.2 ps, setup endpoints 47, hold endpoints 3, slew violations 0
+  ROUTE REPAIR repaired: setup 0.1 ps, hold 10.0 ps, setup endpoints 0, hold endpoints 0, slew violations 0
+  ROUTE REPAIR after: setup 2.5 ps, hold 6.9 ps, setup endpoints 0, hold endpoints 0, slew violations 0
+  THRESHOLD SWAP pass 1, 0 cells: setup 2.5 ps, hold 6.9 ps, setup endpoints 0, hold endpoints 0
+  [INFO FLW-0940] 0 cells swapped to SLVT, 0 kept for hold; SLVT 1353 of 34184 cells
+
+Repair at the earlier stages had already used the SLVT library, so the swap
+found no cell left to change on the paths within its margin.
+
+The partition's sign-off run (``signoff run signoff/cpe_bank.toml``) gave
+SIGNOFF FAIL with 28 checks passed. Only output setup failed, at -4.1 ps on
+7 of 634 feedthroughs (``runs/feedthrough-pins.rst``). Clock slew at TT was
+23.2 ps against 60 ps, hold +8.2 ps at FF, IR drop 0.54%, utilisation 56.1%,
+and DRC, LVS and routing were clean. The own checks on this build passed:
+reset simulation, the partition's scan shift (2,974 flops), the floorplan
+check (53.7% of the free area) and ``scripts/check_top.tcl`` (SLVT 1,353 of
+34,184 cells, 4.0%).
+
+The top's sign-off run (``signoff run signoff/cpe.toml -j 10 --record``) gave
+SIGNOFF FAIL with 28 checks passed. Only the level check failed, because the
+partition's own run is not PASS. Setup was +2.5 ps at SS and hold +6.9 ps
+at FF in both modes, IR drop 1.36% against 2%, and DRC, LVS, routing,
+clocks, slew and port buffers passed. The run wrote the top's rows in
+``runs/signoff.csv``. The top's Verilator scan shift passed all ten chains
+(5,378 bits through each, 0 wrong).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7db20c2
+     - e441de0
+   * - Partition output setup, SS
+     - -1.4 ps
+     - -4.1 ps, 7 of 634
+   * - Partition clock slew, TT
+     - met
+     - 23.2 ps
+   * - Top setup, SS
+     - -21.3 ps
+     - +2.5 ps
+   * - Top hold and removal
+     - -98.2 ps (shift removal)
+     - +6.9 ps
+   * - Top IR drop
+     - 3.71% and 4.43%
+     - 1.36%
+   * - Top verdict
+     - FAIL, 23 checks passed
+     - FAIL, 28 checks passed (levels)
+
+Flat timing (``scripts/flat_timing.tcl``) across both levels passed in
+every mode and corner::
+
+  FLAT func slow setup_wns_ps 2.5 tns_ps 0.0
+  FLAT func slow hold_wns_ps 26.2 tns_ps 0.0
+  FLAT func fast hold_wns_ps 6.3 tns_ps 0.0
+  FLAT shift slow hold_wns_ps 21.5 tns_ps 0.0
+  FLAT shift fast hold_wns_ps 5.2 tns_ps 0.0
+
+Not run on this build: ``make views`` (the views target landed after
+e441de0) and a repeat of the whole ``make signoff`` at e86c146.

@@ -4,19 +4,19 @@ cpe,bench_latency_west_cycles,13
 cpe,bench_rate_permille,1000
 cpe,bench_skew_in_order_rate_permille,1000
 cpe,bench_skew_rate_permille,1000
-cpe,cell_area_um2,5210.98
+cpe,cell_area_um2,5273.72
 cpe,core_area_um2,88650.4
 cpe,die_area_um2,92238.9
 cpe,excepted_endpoints,312
 cpe,exceptions,18
-cpe,hold_slack_ns,-0.098184
+cpe,hold_slack_ns,0.006895
 cpe,max_delays_ns,9.119
 cpe,period_ns,1.119
-cpe,power_mw,206.34
-cpe,setup_slack_ns,-0.0213
+cpe,power_mw,207.538
+cpe,setup_slack_ns,0.002531
 cpe,synth_cells,32140
 cpe,timed_endpoints,22486
-cpe,wire_length_um,322104
+cpe,wire_length_um,326178
 cpe_bank,bench_latency_qh_cycles,14
 cpe_bank,bench_latency_west_cycles,13
 cpe_bank,bench_rate_permille,1000

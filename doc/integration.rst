@@ -1,0 +1,454 @@
+===========
+Integration
+===========
+
+The chip places ``cpe`` as one hard block, once for each of its two ports.
+The block is a strip of 854.064 x 108.000 um that lies between the transmit
+scheduler to the north and the context cache to the south. Its west end
+faces the receive path, the host doorbells and the register bus. Inside,
+the top logic fills the west end and the eight partitions stand in one row
+east of it, under a north channel that carries the clock trunk. The chip
+supplies one core clock pin, the register clock, two resets, the test pins
+and a bump map on M9, and reaches every signal pin from outside the
+outline.
+
+Unless a figure names another run, the layout figures below come from the
+final databases and sign-off outputs of the ``make signoff`` run of
+7db20c2 (run record *make signoff from a clean checkout*).
+
+Placement and pins
+==================
+
+The block must be placed in R0. A mirror or rotation would move the queue
+heads away from the scheduler's port in the north-east, or the cache links
+away from the cache's west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 8 24 20
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um from the lower-left corner)
+     - Neighbour
+   * - west
+     - 208: ``rx_*``, ``db_*``, ``reg_*``, ``rst_n``, ``scan_*``,
+       ``test_mode``
+     - M4
+     - y 1.020 to 107.004
+     - receive path, host, register bus, test controller
+   * - north
+     - 50: ``qh_*``
+     - M5
+     - x 640.572 to 853.068
+     - transmit scheduler
+   * - north
+     - 1: ``clk``
+     - M5
+     - x 472.140
+     - chip clock tree
+   * - south
+     - 108: ``cq_*``, ``cr_*``
+     - M5
+     - x 1.020 to 91.404
+     - context cache
+   * - east
+     - none
+     -
+     -
+     -
+
+The position of every pin is in the *cpe pin order*, which ``make
+pin-orders`` writes from the final database. Port budgets, drive and load
+are specified in the interface specification, section Port timing.
+
+Inside the outline the top logic takes x up to about 92 um at full height.
+The partitions (83.322 x 96.120 um each, in R0) start at x = 102.384 um with
+10.422 um channels between them and east of ``u_bank7``. The north channel
+above them is 8.07 um tall.
+
+Clocks
+======
+
+``clk`` enters on the north edge above the middle of the partition row. From
+there a balanced trunk in the north channel branches to the halves and
+quarters and ends in one tap over the ``clk`` pin of each partition. A west
+branch of matched delay feeds the top logic. The qh registers stand at the
+qh pins and hang on the leaves beside the taps of the eastern partitions.
+``reg_clk`` enters on the west edge at y = 44.028 um and feeds only the
+register port side. The two clocks are asynchronous, so the chip defines no
+phase relation between them.
+
+The port budgets count from the mean clock arrival at the engine's
+registers. The chip must therefore clock the flops that talk to the engine
+about one insertion delay after the edge at the engine's ``clk`` pin, or
+budget the difference on its side. The table gives the insertion delay from
+each clock pin to the registers that capture the inputs and launch the
+outputs of each interface, midway between early and late arrival, from
+``scripts/port_clock.tcl`` on the flat netlists and SPEF of both levels.
+"All links" is rx, db, qh, cq, cr and the register port together, and
+"every sink" is every flop and SRAM clock pin of the flat design.
+
+.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of 7db20c2
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Registers
+     - SS min
+     - SS max
+     - SS mean
+     - SS skew
+     - FF min
+     - FF max
+     - FF mean
+     - FF skew
+   * - rx
+     - ``clk``
+     - 51
+     - 540.4
+     - 554.0
+     - 551.6
+     - 13.6
+     - 363.9
+     - 378.1
+     - 375.5
+     - 14.2
+   * - db
+     - ``clk``
+     - 51
+     - 543.3
+     - 554.8
+     - 551.6
+     - 11.5
+     - 367.9
+     - 379.1
+     - 375.7
+     - 11.2
+   * - qh
+     - ``clk``
+     - 50
+     - 500.9
+     - 517.0
+     - 504.5
+     - 16.1
+     - 307.9
+     - 320.1
+     - 311.1
+     - 12.2
+   * - cq
+     - ``clk``
+     - 64
+     - 541.8
+     - 561.6
+     - 551.5
+     - 19.8
+     - 366.5
+     - 384.1
+     - 375.3
+     - 17.6
+   * - cr
+     - ``clk``
+     - 37
+     - 542.7
+     - 555.4
+     - 553.3
+     - 12.7
+     - 367.0
+     - 379.9
+     - 377.7
+     - 12.9
+   * - register port
+     - ``reg_clk``
+     - 54
+     - 143.8
+     - 146.5
+     - 145.0
+     - 2.7
+     - 83.4
+     - 90.4
+     - 87.3
+     - 7.0
+   * - ``rst_n`` synchronizer
+     - ``clk``
+     - 2
+     - 555.5
+     - 555.5
+     - 555.5
+     - 0.0
+     - 379.1
+     - 379.1
+     - 379.1
+     - 0.0
+   * - ``reg_rst_n`` synchronizer
+     - ``reg_clk``
+     - 2
+     - 146.2
+     - 146.2
+     - 146.2
+     - 0.0
+     - 89.8
+     - 89.8
+     - 89.8
+     - 0.0
+   * - scan chain ends
+     - ``clk``
+     - 18
+     - 495.1
+     - 562.0
+     - 533.4
+     - 66.9
+     - 315.4
+     - 377.8
+     - 344.6
+     - 62.4
+   * - scan chain ends
+     - ``reg_clk``
+     - 2
+     - 146.3
+     - 146.5
+     - 146.4
+     - 0.2
+     - 90.2
+     - 90.4
+     - 90.3
+     - 0.2
+   * - all links
+     - ``clk``
+     - 253
+     - 500.9
+     - 561.6
+     - 542.5
+     - 60.7
+     - 307.9
+     - 384.1
+     - 363.1
+     - 76.2
+   * - every sink
+     - ``clk``
+     - 28,996
+     - 488.7
+     - 569.1
+     - 534.5
+     - 80.5
+     - 307.9
+     - 384.1
+     - 345.7
+     - 76.2
+
+The west and south links agree within 22 ps. On average the qh registers see
+the clock 47 ps earlier than the west links at SS and 64 ps earlier at FF, so the scheduler's side of the
+qh link should be balanced to the qh row and not to the west links. In the
+same run the sign-off command measured a mean arrival of 543.0 ps at SS and
+367.2 ps at FF over the top's registers and held every port register to
+within 5% of the period of that mean. The qh registers missed this at FF by
+3.4 ps (59.4 ps against 56.0 ps).
+
+Register port
+=============
+
+The register port works on ``reg_clk`` alone, with budgets of 4 ns each way.
+The host raises ``reg_req`` with address, write flag and data and holds
+them until ``reg_ack`` rises (the four-phase handshake of the interface
+specification, section Registers). Inside, the request and the acknowledge
+each cross through a two-flop synchronizer, and ``reg_rdata`` crosses as
+data qualified by the acknowledge. The engine's own SDC bounds these
+crossings to one core period and keeps them out of hold checks, so the chip
+needs no exception of its own beyond treating ``clk`` and ``reg_clk`` as
+asynchronous.
+
+Power
+=====
+
+The top grid stands over the whole strip and lands on the M6 supply pins of
+every partition. Its M9 straps are the supply pins of the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width
+     - Pitch of a VDD and VSS pair
+   * - M7
+     - north-south
+     - 0.544 um
+     - 5.4 um
+   * - M8
+     - east-west
+     - 1.6 um
+     - 5.4 um
+   * - M9
+     - north-south
+     - 2.0 um
+     - 10.8 um
+
+The chip feeds the grid through the planned bump map on M9, which
+``flow/cpe/bumps.tcl`` derives from the floorplan and which the sign-off
+configuration of ``cpe`` uses as its supply points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bumps
+     - 40 pads of 16 um, 20 VDD and 20 VSS
+   * - Rows
+     - y = 27.0 and 81.0 um (a quarter and three quarters of the height)
+   * - Columns
+     - 20, from x = 8.428 um every 43.2 um, each centred between a VDD and a
+       VSS strap of M9
+   * - Nets
+     - VDD and VSS alternate along each row and between the rows, VDD at
+       the lower-left
+   * - Feed points
+     - every M9 strap of its net that a pad covers, at three points, 117 for
+       VDD and 120 for VSS
+
+The engine draws 206.3 mW at the sign-off workload (TT), and each partition
+24.0 mW of it in its own run.
+
+Static IR drop is shared out as 1.0% within a partition and 2.0% at the
+top, 3% in all, with ideal supplies at the feed points and 1.5 mW for each
+SRAM. The drop of the chip's package and bumps comes on top of it. A
+partition's drop adds to the top's drop at its supply pins, so we add the
+two levels' worst figures.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Partition (limit 1.0%)
+     - Top (limit 2.0%)
+     - Sum (limit 3%)
+   * - make signoff of 7db20c2, with the first grid (M8 and M9 pairs every
+       21.6 um, 60 feed points a net)
+     - VDD 0.37%, VSS 0.63%
+     - VDD 3.71%, VSS 4.44%
+     - VDD 4.08%, VSS 5.06%
+   * - route repair runs with the grid above (run record *Repair margins and
+       route repair, both levels*)
+     - 0.51%
+     - 1.46%
+     - 1.97%
+
+Routing layers
+==============
+
+The partitions route signals on M1 to M6 and the top on M1 to M7, and M8
+and M9 carry the grid. The abstract is written with every used layer
+blocked, so it obstructs M1 to M9 over the whole outline. The chip can
+therefore route no signal across the engine and reaches its pins from
+outside the edges. Only the Pad layer above M9 is left to the chip, for the
+bumps and their connections.
+
+Views
+=====
+
+``make views`` writes the hand-off views of both levels from their final
+databases into ``build/views/cpe/`` and ``build/views/cpe_bank/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File (``cpe``, and the same for ``cpe_bank``)
+     - Use
+   * - ``cpe.gds``
+     - Full layout with the partitions, for the chip's GDS, DRC and LVS. The
+       ``fakeregfile_128x64`` cells are empty, because the kit has no layout
+       for them.
+   * - ``cpe.lef``
+     - Abstract for floorplanning, placement and routing
+   * - ``cpe_slow.lib``, ``cpe_typical.lib``, ``cpe_fast.lib``
+     - Timing abstracts at SS, TT and FF, for planning only (see below)
+   * - ``cpe.v``
+     - Netlist without fill, tap and decap cells, for timing and simulation
+   * - ``cpe_physical.v``
+     - Netlist with every cell and supply connection, for LVS
+   * - ``cpe_slow.spef``, ``cpe_typical.spef``, ``cpe_fast.spef``
+     - Parasitics. The kit has one extraction model, so the three files are
+       the same.
+   * - ``cpe_func.sdc``, ``cpe_shift.sdc``
+     - Constraints of each mode, with each port budget naming its reference
+       register
+
+The Liberty abstracts do not yet agree with flat timing. On the views of the
+7db20c2 build, ``scripts/check_views.tcl`` found 1,360 port checks of the
+top more than 5 ps off at each of SS and FF, and 442 (SS) and 308 (FF) of the
+partition. ``write_timing_model`` ignores the derates, keeps one table for
+each output arc and reads the reset budgets as setup arcs, so the abstracts
+are optimistic for hold. Chip timing is therefore signed off flat, with
+``cpe.v`` and ``cpe_bank.v`` linked together and the partition's SPEF read
+once under each ``u_bank0`` to ``u_bank7``, as ``scripts/flat_timing.tcl``
+does for the engine alone.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer at the west end. Every other register takes a
+synchronous reset, so each clock must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Reset
+     - Minimum low
+     - Notes
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - The core leaves reset in one cycle, then every bank sweeps its
+       directory. Ready outputs rise within 150 ``clk`` cycles of the
+       release.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - Resets the register port side only. Traffic and the core registers
+       are left as they were.
+
+The lengths are derived in the interface specification, section Reset. The
+cache must take a low ``cr_ready`` as a restart request (interface
+specification, section Cache-side rules), which also covers a reset of the
+engine alone. Either reset may come from any clock domain, because the path
+from each pin to its synchronizer is bounded to one period of its clock and
+has no hold check.
+When ``test_mode`` is 1 both synchronizers pass their pin straight through,
+and the tester drives the resets.
+
+Scan
+====
+
+Every flop except the four synchronizer flops is a scan flop. The chains
+shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
+100 MHz. ``scan_en`` also opens every clock gate. Scan ports are timed to
+3 ns in shift mode. The counts below come from ``scripts/scan_chains.tcl``
+on the final databases of the 7db20c2 run, and the Verilator shift
+simulation passed through all ten chains on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in`` and ``scan_out`` bit)
+     - Flops
+     - Shift clock
+     - Output
+   * - 0 to 7, one in each partition ``u_bank0`` to ``u_bank7``
+     - 2,974 each
+     - ``clk``
+     - as shifted in
+   * - 8, top logic on ``clk``
+     - 5,178
+     - ``clk``
+     - as shifted in
+   * - 9, register port side
+     - 57
+     - ``reg_clk``
+     - inverted
+
+Each scan flop drives the next from its inverting output, so a chain with an
+odd number of flops (chain 9) returns the complement of what was shifted in.
+A full load takes 5,178 shift cycles, set by chain 8.

@@ -14,45 +14,59 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 ## State
 
 The design is **not signed off**. The RTL is frozen at 66788d1 (see the plan,
-section RTL freeze). `make signoff` has run once from a clean checkout of
-7db20c2 and rebuilt both levels to GDS in 3 h 1 min (`runs/make-signoff.rst`,
-rows in `runs/signoff.csv`). The flow changes after it (repair margins, route
-repair at both levels, shift-mode hold and removal in the flow SDC, scan_in
-port buffers, a denser top grid) were measured by full `signoff run`s of
-both levels built with the flow of 537fa0a and 0995997
-(`runs/route-repair.rst`). Every remaining miss stands in `signoff/pending`.
+section RTL freeze). The figures below come from `make signoff NUM_CORES=8`
+on a clean checkout of e441de0 (`runs/make-signoff.rst`). That run built the
+partition and stopped at the top's filler placement, whose list had no SLVT
+cells. e86c146 fixes the list. The top's last stages were run by hand in the
+same build with that list, and the steps of `scripts/signoff.sh` were then
+run by hand on its databases. A whole `make signoff` at e86c146 has not been
+run. Every remaining miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 1000 permille | 1000, also 1000 with every event in one bank | bench workload, skew |
 | Idle latency, west pins to cq | 17 cycles | 13, every bank | bench latency |
 | Idle latency, qh pins to cq | 20 cycles | 14, every bank | bench latency |
-| Coverage, top / partition | 90% lines and branches | 99.8%, 99.3% / 100%, 100% | `signoff` |
-| Mutants, top / partition | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 / 27 of 30, 18 of 20 | `signoff` |
-| Partition cells | 22,000 planned | 23,251 synthesized, 23,492 routed | `signoff cpe_bank`, route repair |
-| Top cells | 18,000 planned | 32,140 synthesized, 35,440 routed | `signoff cpe`, route repair |
-| Partition utilisation | 52% at freeze | 56.0% routed | `signoff cpe_bank`, route repair |
-| Strip, channels | 8:1, at most 12 um | 854.064 x 108.0 um, 7.91:1, 10.42 um | `scripts/check_top.tcl` |
-| SLVT share | at most 25% | partition 3.5%, top 0% | final databases |
-| Partition setup, SS | 0 ps | met; feedthroughs -4.7 ps on 7 of 634 (open) | `signoff cpe_bank`, route repair |
-| Partition hold, FF | 0 ps | +3.1 ps | `signoff cpe_bank`, route repair |
-| Partition clock slew, TT | 60 ps | 75.9 ps at 4 pins (open) | `signoff cpe_bank`, route repair |
-| Partition IR drop | 1.0% | 0.51% | `signoff cpe_bank`, route repair |
-| Top setup, SS | 0 ps | -8.8 ps, 5 endpoints (open; -21.3 ps in make signoff) | `signoff cpe`, route repair |
-| Top hold and removal, both modes | 0 ps | +8.2 ps worst | `signoff cpe`, route repair |
-| Top slew, port buffers, clocks | limits | met | `signoff cpe`, route repair |
-| Top IR drop at the bump map | 2.0% | 1.46% (3.71% and 4.43% on the old grid) | `signoff cpe`, route repair |
-| DRC, LVS, routing | clean | clean at both levels | `signoff` |
-| Flat timing | 0 ps | setup -8.8 ps at SS (open); hold +0.4 ps at FF | `scripts/flat_timing.tcl`, route repair |
-| Scan chains | every chain shifts | all ten top chains and the partition pass | `scripts/scan_shift.sh` (Verilator) |
-| Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
+| Coverage, top / partition | 90% lines and branches | 99.8%, 99.3% / 100%, 100% | `signoff`, e441de0 |
+| Mutants, top / partition | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 / 28 of 30, 18 of 20 | `signoff`, e441de0 |
+| Partition cells | 22,000 planned | 23,251 synthesized, 23,510 placed | `signoff cpe_bank`, e441de0 |
+| Top cells | 18,000 planned | 32,140 synthesized, 34,682 placed | `signoff cpe`, e441de0 |
+| Partition outline | 7,930 to 8,090 um2 | 8,008.9 um2, utilisation 56.1% | `signoff cpe_bank`, e441de0 |
+| Strip | at most 94,500 um2, channels at most 12 um | 92,238.9 um2 (854.064 x 108.0 um), 10.42 um | `signoff cpe`, `scripts/check_top.tcl`, e441de0 |
+| SLVT share | at most 25% | partition 4.0% (938 of 23,310), top 4.0% (1,353 of 34,184) | final databases, e441de0 |
+| Partition setup, SS | 0 ps | feedthroughs -4.1 ps on 7 of 634 (open); all else met | `signoff cpe_bank`, e441de0 |
+| Partition hold, FF | 0 ps | +8.2 ps | `signoff cpe_bank`, e441de0 |
+| Partition clock slew, TT | 60 ps | 23.2 ps | `signoff cpe_bank`, e441de0 |
+| Partition IR drop | 1.0% | 0.54% | `signoff cpe_bank`, e441de0 |
+| Top setup, SS | 0 ps | +2.5 ps | `signoff cpe`, e441de0 |
+| Top hold and removal, both modes | 0 ps | +6.9 ps at FF | `signoff cpe`, e441de0 |
+| Top slew, port buffers, clocks, port skew | limits | met (port skew 33.3 ps) | `signoff cpe`, e441de0 |
+| Top IR drop at the bump map | 2.0% | 1.36% | `signoff cpe`, e441de0 |
+| Power at the sign-off workload | none | 207.5 mW (top), 24.1 mW a partition | `signoff`, e441de0 |
+| DRC, LVS, routing | clean | clean at both levels | `signoff`, e441de0 |
+| Flat timing | 0 ps | met in both modes: setup +2.5 ps at SS, hold +6.3 ps (func) and +5.2 ps (shift) at FF | `scripts/flat_timing.tcl`, e441de0 |
+| Scan chains | every chain shifts | all ten top chains and the partition pass | `scripts/scan_shift.sh` (Verilator), e441de0 |
+| Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh`, e441de0 |
+| Sign-off verdict | SIGNOFF PASS | partition FAIL (28 passed, slack), top FAIL (28 passed, levels) | `signoff`, e441de0 |
 
-Open: the partition's feedthroughs (-4.7 ps, the router puts parts of the
-84 um nets on M4) and its clock slew at TT, the top's setup (-8.8 ps, lost in
-the full reroute after the route repair), the partition level's own PASS,
-and the record of this commit's figures, which the next `make signoff`
-writes. The top's layout picture above and the partition's in the plan are
-of these runs (`scripts/layout_image.tcl`).
+Open:
+
+* The partition misses setup by 4.1 ps on 7 of its 634 feedthroughs. All
+  are westward crossings, and the worst five stand on M4. The crossings on
+  M6 meet. Three pin plans have been tried (`runs/feedthrough-pins.rst`), and
+  the next one puts every pair on M6.
+* The top level therefore can't pass its level check either.
+* The Liberty abstracts of both levels read more than 5 ps off flat timing,
+  optimistic for hold (`scripts/check_views.tcl`), so they are not yet fit
+  for chip timing.
+* At a release only the design's own bench counts for mutants. The top bench
+  catches 24 of 30 partition mutants against 26, and the three it misses
+  beyond those that no port can see need queue states that the top never
+  makes (`runs/partition-bench.rst`).
+
+The layout picture above and the partition's in the plan are of the build
+of e441de0 (`scripts/layout_image.tcl`). The integration notes
+(`doc/integration.rst`) still quote the layout figures of the 7db20c2 build.
 
 ## Layout of the repository
 
@@ -92,7 +106,9 @@ placed partition and on the top's synthesized netlist.
 both corners, and the own checks (`scripts/signoff.sh`). It takes hours and
 runs outside CI. Stage targets: `bank-place`, `bank-cts`, `bank-grt`,
 `bank-route`, `bank-final`, `bank-views`, `top-synth`, `top-place`,
-`top-cts`, `top-grt`, `top-route`, `top-final`. Stages rerun only when the
+`top-cts`, `top-grt`, `top-route`, `top-final`. `make views` writes the
+hand-off views of both levels into `build/views/`, and `make pin-orders` the
+pin tables in `doc/`. Stages rerun only when the
 content of their inputs changes (`build/stamps`).
 
 The own checks, for what `signoff` does not measure:
@@ -105,6 +121,8 @@ The own checks, for what `signoff` does not measure:
 | `scripts/check_floorplan.tcl` | partition utilisation, keep-outs, pin sides, macro orientation, chain, layers |
 | `scripts/check_top.tcl` | strip aspect, channels, pin sides, SLVT share |
 | `scripts/flat_timing.tcl` | both levels' final netlists with each copy's SPEF |
+| `scripts/port_clock.tcl` | clock insertion delay and skew at the port registers, flat, SS and FF |
+| `scripts/check_views.tcl` | each Liberty abstract against flat timing at its ports (5 ps) |
 
 Icarus 13 cannot elaborate one member select in `rtl/cpe_bank_queue.sv`, so
 `reset_sim.sh` declares that array packed in its own copy of the RTL.
