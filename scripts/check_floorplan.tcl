@@ -104,7 +104,8 @@ if {$utilization > 55.0 || $utilization < 45.0} {
 }
 
 # PINS
-# Each east pin faces the west pin that continues it, and every feedthrough crosses on M6.
+# Each east pin faces the west pin that continues it. The eastward feedthroughs (evt, ret, take)
+# cross on M6, and the westward ones on M6 as far as the band's slots go, then on M4.
 # A west bus has as many more bits as stop in this bank, so west bit i continues as east bit i
 # less the difference of the widths.
 set pins [dict create]
@@ -144,8 +145,8 @@ dict for {name pin} $pins {
     if {$side ne $expected || $layer ni {M4 M6}} {
       fail "$name is on the $side edge on $layer"
     }
-    if {$edge eq "e" && $layer ne "M6"} {
-      fail "feedthrough pin $name is on $layer, not M6"
+    if {$edge eq "e" && $group in {evt ret take} && $layer ne "M6"} {
+      fail "eastward feedthrough pin $name is on $layer, not M6"
     }
     if {$edge eq "e"} {
       set west_bus "${group}_w_$field"

@@ -59,12 +59,12 @@ foreach group {evt ret take head stat} {
 }
 
 # EDGE SLOTS
-# A feedthrough crosses the whole partition, 84 um, and has 55 ps for it, so every pair stands
-# on an M6 track of the band above the SRAM row (11.9 ohm/um against about 20 on M4, where a
-# straight crossing was 3 to 4 ps too slow). The pairs are spread evenly over the band's M6
-# tracks clear of the straps, and the bank's own pins take M4 slots spread over the band. The
-# height beside the SRAM row stays free of pins: with pairs there as well, the head lanes
-# reached the top logic low on its east side and the top's global route overflowed.
+# A feedthrough crosses the whole partition, 84 um, and has 55 ps for it, so the pairs take
+# every second M6 track of the band above the SRAM row first (11.9 ohm/um against about 20 on
+# M4). The band has fewer M6 slots than pairs, and the rest of the pairs and the bank's own pins
+# take M4 slots spread over the band. The height beside the SRAM row stays free of pins: with
+# pairs there as well, the head lanes reached the top logic low on its east side and the top's
+# global route overflowed.
 set band_bottom [expr {$core_bottom + $sram_height + $::env(MACRO_ROWS_HALO_Y) + 1.0}]
 set band_top [expr {$die_height - 2.0}]
 set strap_start [expr {$core_bottom + $::env(BANK_M6_STRAP_OFFSET)}]
@@ -77,15 +77,16 @@ for {set y 0.012} {$y < $band_top} {set y [expr {$y + 0.096}]} {
   }
 }
 set m6_slots {}
-for {set y 0.016} {$y < $band_top} {set y [expr {$y + 0.064}]} {
+for {set y 0.016} {$y < $band_top} {set y [expr {$y + 0.128}]} {
   if {$y > $band_bottom && [clear_of_straps $y $strap_start $::env(BANK_M6_STRAP_PITCH) $strap_extent]} {
     lappend m6_slots [list $y M6 0.032]
   }
 }
 
 # PAIR ORDER
-# The eastward pairs (evt, ret, take) come first, next to the directory at the south end of the
-# band, and the westward pairs (passed head and status lanes) after them, in height order.
+# The eastward pairs (evt, ret, take) take the lowest M6 slots, next to the directory at the
+# south end of the band. The westward pairs (passed head and status lanes) take the other M6
+# slots and then M4 slots, in height order.
 set own_pins {}
 set eastward {}
 set westward {}
@@ -99,22 +100,33 @@ foreach pins $edge_pins {
     lappend westward $pins
   }
 }
-set pairs [concat $eastward $westward]
 set own_count [llength $own_pins]
-if {[llength $pairs] > [llength $m6_slots] || $own_count > [llength $m4_slots]} {
-  utl::error FLW 901 "Bank pins: [llength $pairs] feedthrough pairs and $own_count own pins\
-    for [llength $m6_slots] M6 and [llength $m4_slots] M4 slots"
+set m4_count [expr {[llength $westward] + [llength $eastward] - [llength $m6_slots]}]
+if {[llength $eastward] > [llength $m6_slots] || $m4_count + $own_count > [llength $m4_slots]} {
+  utl::error FLW 901 "Bank pins: [llength $eastward] eastward and [llength $westward] westward pairs,\
+    $own_count own pins for [llength $m6_slots] M6 and [llength $m4_slots] M4 slots"
 }
-proc spread {slots count} {
-  set picks {}
-  for {set number 0} {$number < $count} {incr number} {
-    lappend picks [lindex $slots [expr {$number * [llength $slots] / $count}]]
+set own_slots {}
+set free_m4 {}
+set own_picks {}
+for {set number 0} {$number < $own_count} {incr number} {
+  dict set own_picks [expr {$number * [llength $m4_slots] / $own_count}] 1
+}
+for {set index 0} {$index < [llength $m4_slots]} {incr index} {
+  if {[dict exists $own_picks $index]} {
+    lappend own_slots [lindex $m4_slots $index]
+  } else {
+    lappend free_m4 [lindex $m4_slots $index]
   }
-  return $picks
 }
-set pair_slots [spread $m6_slots [llength $pairs]]
-set own_slots [spread $m4_slots $own_count]
-puts "Bank pins: [llength $pairs] feedthrough pairs on [llength $m6_slots] M6 slots,\
+set west_slots [lrange $m6_slots [llength $eastward] end]
+for {set number 0} {$number < $m4_count} {incr number} {
+  lappend west_slots [lindex $free_m4 [expr {$number * [llength $free_m4] / $m4_count}]]
+}
+set west_slots [lsort -real -index 0 $west_slots]
+set pairs [concat $eastward $westward]
+set pair_slots [concat [lrange $m6_slots 0 [expr {[llength $eastward] - 1}]] $west_slots]
+puts "Bank pins: [llength $pairs] feedthrough pairs, [llength $m6_slots] on M6 and $m4_count on M4,\
   $own_count own pins on M4"
 
 # WEST AND EAST EDGES
