@@ -41,12 +41,33 @@ ports = ["scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; scan_out stands in the RTL tied low"
 
-# PARTITION BENCH
-# Drives the bank's own buses, so takes can reach any queue slot.
+# SRAM READ COUNT
+# The partition bench again, with a counter bound to each SRAM macro. Every access must read
+# each SRAM once and no other cycle may read, which no port shows.
 [[extra_bench]]
 top = "cpe_bank_tb"
-files = ["tb/cpe_bank_tb_pkg.sv", "tb/cpe_bank_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=deep +seed=2", "+test=pins +seed=3", "+test=reset +seed=4"]
+files = ["tb/cpe_bank_tb_pkg.sv", "tb/cpe_bank_read_count.sv", "tb/cpe_bank_tb.sv"]
+plusargs = [
+  "+test=traffic +seed=1 +sram_reads", "+test=deep +seed=2 +sram_reads", "+test=pins +seed=3 +sram_reads",
+  "+test=reset +seed=4 +sram_reads"
+]
+
+# TOP BENCH
+# The whole engine's bench, with the partition's eight copies inside it.
+[[extra_bench]]
+top = "cpe_tb"
+files = [
+  "rtl/cpe_clock_gate.sv", "rtl/cpe_sync.sv", "rtl/cpe_reset_sync.sv", "rtl/cpe_reset_pipe.sv",
+  "rtl/cpe_ingress.sv", "rtl/cpe_qh_station.sv", "rtl/cpe_qh_fifo.sv", "rtl/cpe_merge.sv",
+  "rtl/cpe_window.sv", "rtl/cpe_dispatch.sv", "rtl/cpe_return.sv", "rtl/cpe_lane_buffer.sv",
+  "rtl/cpe_earliest.sv", "rtl/cpe_prefetch_credit.sv", "rtl/cpe_issue.sv", "rtl/cpe_outcomes.sv",
+  "rtl/cpe_regs.sv", "rtl/cpe_reg_port.sv", "rtl/cpe.sv",
+  "model/cpe_model_pkg.sv", "tb/cpe_tb_pkg.sv", "tb/cpe_tb.sv"
+]
+plusargs = [
+  "+test=workload", "+test=latency", "+test=skew", "+test=directory", "+test=order", "+test=credits",
+  "+test=window", "+test=regs", "+test=reset_core", "+test=reset_reg", "+test=reset_both"
+]
 
 # UNREAD TEST MODE
 [[allow]]
