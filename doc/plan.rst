@@ -547,15 +547,16 @@ it.
      - 100 ps
      - slow
    * - Earliest arrival at a partition input or at the top, after the clock
-     - 40 ps (estimate)
+     - 25 ps
      - fast
 
 Own outputs leave from LVT or SLVT flops at the pins. Feedthroughs use LVT or
 SLVT buffers on M6, or a single buffer, because a two-buffer RVT feedthrough
 on M4 takes about 80 ps. The hold minimum comes from ``u_bank0``, where a bus
-arrives one buffer and one channel after its launch (28 ps LVT clock to
-output and 12 ps buffer in the fast Liberty). It is replaced by the figure
-measured on the first placed ``u_bank0``.
+arrives one flop and one buffer after its launch at the top: 20 ps SLVT clock
+to output and 10 ps buffer in the fast Liberty with the early derate, rounded
+down to 25 ps. The measured worst figure of each port group stands in the
+port budget tables.
 
 Floorplan
 =========

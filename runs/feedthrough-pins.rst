@@ -110,3 +110,67 @@ pins on M4 and run 79 to 81 um on it. The crossings on M6 meet.
 An M4 crossing is about 3 to 4 ps too slow even when straight, so the next
 plan uses every M6 track of the band (733 slots for 566 pairs), with the
 bank's own pins on M4.
+
+Every M6 track of the band
+==========================
+
+The fourth plan put all 566 pairs on M6, spread evenly over the 733 M6
+tracks of the band clear of the straps, and the bank's own pins on M4
+(2233793). It was built in a clean ``make signoff`` checkout, and the
+partition's route repair reported::
+
+  ROUTE REPAIR before: setup -11.6 ps, hold 6.3 ps, setup endpoints 40, hold endpoints 0, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup -9.3 ps, hold 9.7 ps, setup endpoints 16, hold endpoints 0, slew violations 0, capacitance violations 0
+
+The crossings on M6 now had neighbours on both adjacent tracks for most of
+their length. In ``sta`` on the final netlist and SPEF, ``evt_e_set[2]``
+ran 79.2 um straight on M6, its net carried 29.0 fF, and the wire took
+25.7 ps of the path, 3.1 ps over the budget. Ten of the twelve worst were
+eastward crossings (``evt``, ``ret``), which had met on every second track.
+The worst, ``evt_e_svc[8]`` (-9.3 ps), left M6 for 42.6 um of M4. We went
+back to the plan of e441de0 (e2b8eb1) and stopped that build at the top's
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin plan
+     - Output setup, SS
+     - Endpoints over
+   * - 366 pairs on every second M6 track, 200 on M4, guided (e441de0)
+     - -4.1 ps
+     - 7 of 634
+   * - 566 pairs on every M6 track of the band, guided (2233793)
+     - -9.3 ps
+     - 16 of 634
+
+Wider crossings
+===============
+
+A straight M6 crossing still spends about 26 ps of its 55 ps in the wire,
+and an M4 one more, so we tried routing the crossings at twice the width
+with a non-default rule set in ``flow/cpe_bank/feedthrough_guides.tcl``.
+Both trials started from the global route of the e441de0 pin plan in the
+clean build of e2b8eb1, at 4 threads, and neither was committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - First detailed-route iteration
+     - Outcome
+   * - none (clean build, 11 threads)
+     - 1,136 violations
+     - routed, -4.1 ps after route repair
+   * - M4 and M6 crossings at twice the width
+     - 20,005 violations at 50%, after 35 minutes
+     - stopped
+   * - M4 crossings only at twice the width
+     - 27,299 violations
+     - stopped
+
+The wide M4 wires take two tracks of a layer that the bank's own logic
+fills to a third, over the whole width of the partition, and the router
+could not place them among the logic. No timing was read from either
+trial.
+
