@@ -8,7 +8,7 @@ VIEWS_BANK := $(VIEWS)/cpe_bank
 VIEWS_CPE := $(VIEWS)/cpe
 VIEW_SESSION = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: views views-check pin-orders
+.PHONY: views views-check pin-orders budgets
 
 # LIBRARIES
 # Each corner takes the platform's list as the level's own flow uses it.
@@ -128,3 +128,9 @@ doc/pins_cpe.rst: $(STAMPS)/pins_cpe.sha
 	PIN_DB=$(VIEW_DB_cpe) PIN_DOC=$@ openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
 
 pin-orders: doc/pins_cpe_bank.rst doc/pins_cpe.rst
+
+# PORT BUDGETS
+# Read from the sign-off command's outputs of both levels, so make signoff comes first.
+budgets:
+	BUDGET_COMMIT=$$(git rev-parse --short HEAD) sta -no_init -exit scripts/port_budgets.tcl
+
