@@ -12,4 +12,7 @@ logic.
    interface
    plan
    integration
+   budgets
+   pins_cpe
+   pins_cpe_bank
    design_review

@@ -13,8 +13,8 @@ and a bump map on M9, and reaches every signal pin from outside the
 outline.
 
 Unless a figure names another run, the layout figures below come from the
-final databases and sign-off outputs of the ``make signoff`` run of
-7db20c2 (run record *make signoff from a clean checkout*).
+final databases and sign-off outputs of the ``make signoff`` run of e2b8eb1
+(run record *make signoff from a clean checkout*, third run).
 
 Placement and pins
 ==================
@@ -61,7 +61,9 @@ away from the cache's west end.
 
 The position of every pin is in the *cpe pin order*, which ``make
 pin-orders`` writes from the final database. Port budgets, drive and load
-are specified in the interface specification, section Port timing.
+are specified in the interface specification, section Port timing, and the
+measured slack of each port group stands in *Port budgets against measured
+slack*.
 
 Inside the outline the top logic takes x up to about 92 um at full height.
 The partitions (83.322 x 96.120 um each, in R0) start at x = 102.384 um with
@@ -90,7 +92,7 @@ outputs of each interface, midway between early and late arrival, from
 "All links" is rx, db, qh, cq, cr and the register port together, and
 "every sink" is every flop and SRAM clock pin of the flat design.
 
-.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of 7db20c2
+.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of e2b8eb1
    :header-rows: 1
 
    * - Interface
@@ -107,143 +109,142 @@ outputs of each interface, midway between early and late arrival, from
    * - rx
      - ``clk``
      - 51
-     - 540.4
-     - 554.0
-     - 551.6
-     - 13.6
-     - 363.9
-     - 378.1
-     - 375.5
-     - 14.2
+     - 508.4
+     - 522.2
+     - 518.9
+     - 13.8
+     - 343.0
+     - 355.2
+     - 351.9
+     - 12.1
    * - db
      - ``clk``
      - 51
-     - 543.3
-     - 554.8
-     - 551.6
-     - 11.5
-     - 367.9
-     - 379.1
-     - 375.7
-     - 11.2
+     - 508.4
+     - 521.1
+     - 515.8
+     - 12.7
+     - 343.0
+     - 353.7
+     - 349.3
+     - 10.6
    * - qh
      - ``clk``
      - 50
-     - 500.9
-     - 517.0
-     - 504.5
-     - 16.1
-     - 307.9
-     - 320.1
-     - 311.1
-     - 12.2
+     - 498.3
+     - 513.4
+     - 506.5
+     - 15.1
+     - 311.0
+     - 319.2
+     - 315.4
+     - 8.2
    * - cq
      - ``clk``
      - 64
-     - 541.8
-     - 561.6
-     - 551.5
-     - 19.8
-     - 366.5
-     - 384.1
-     - 375.3
-     - 17.6
+     - 507.6
+     - 514.0
+     - 512.2
+     - 6.4
+     - 342.2
+     - 348.0
+     - 346.2
+     - 5.8
    * - cr
      - ``clk``
      - 37
-     - 542.7
-     - 555.4
-     - 553.3
-     - 12.7
-     - 367.0
-     - 379.9
-     - 377.7
-     - 12.9
+     - 507.0
+     - 512.4
+     - 510.3
+     - 5.4
+     - 342.2
+     - 347.1
+     - 345.0
+     - 4.9
    * - register port
      - ``reg_clk``
      - 54
-     - 143.8
-     - 146.5
+     - 143.5
      - 145.0
-     - 2.7
-     - 83.4
-     - 90.4
-     - 87.3
-     - 7.0
+     - 144.2
+     - 1.5
+     - 83.5
+     - 89.0
+     - 86.7
+     - 5.5
    * - ``rst_n`` synchronizer
      - ``clk``
      - 2
-     - 555.5
-     - 555.5
-     - 555.5
+     - 515.4
+     - 515.5
+     - 515.5
      - 0.0
-     - 379.1
-     - 379.1
-     - 379.1
+     - 349.1
+     - 349.1
+     - 349.1
      - 0.0
    * - ``reg_rst_n`` synchronizer
      - ``reg_clk``
      - 2
-     - 146.2
-     - 146.2
-     - 146.2
-     - 0.0
-     - 89.8
-     - 89.8
-     - 89.8
-     - 0.0
+     - 144.3
+     - 145.0
+     - 144.7
+     - 0.7
+     - 88.1
+     - 88.8
+     - 88.5
+     - 0.7
    * - scan chain ends
      - ``clk``
      - 18
-     - 495.1
-     - 562.0
-     - 533.4
-     - 66.9
-     - 315.4
-     - 377.8
-     - 344.6
-     - 62.4
+     - 490.5
+     - 558.7
+     - 521.3
+     - 68.2
+     - 316.6
+     - 363.6
+     - 338.5
+     - 47.0
    * - scan chain ends
      - ``reg_clk``
      - 2
-     - 146.3
-     - 146.5
-     - 146.4
-     - 0.2
-     - 90.2
-     - 90.4
-     - 90.3
-     - 0.2
+     - 144.6
+     - 144.9
+     - 144.7
+     - 0.3
+     - 88.6
+     - 89.0
+     - 88.8
+     - 0.4
    * - all links
      - ``clk``
      - 253
-     - 500.9
-     - 561.6
-     - 542.5
-     - 60.7
-     - 307.9
-     - 384.1
-     - 363.1
-     - 76.2
+     - 498.3
+     - 522.2
+     - 512.9
+     - 23.9
+     - 311.0
+     - 355.2
+     - 341.7
+     - 44.2
    * - every sink
      - ``clk``
      - 28,996
-     - 488.7
-     - 569.1
-     - 534.5
-     - 80.5
-     - 307.9
-     - 384.1
-     - 345.7
-     - 76.2
+     - 465.4
+     - 566.9
+     - 521.8
+     - 101.5
+     - 310.4
+     - 377.4
+     - 339.4
+     - 67.0
 
-The west and south links agree within 22 ps. On average the qh registers see
-the clock 47 ps earlier than the west links at SS and 64 ps earlier at FF, so the scheduler's side of the
-qh link should be balanced to the qh row and not to the west links. In the
-same run the sign-off command measured a mean arrival of 543.0 ps at SS and
-367.2 ps at FF over the top's registers and held every port register to
-within 5% of the period of that mean. The qh registers missed this at FF by
-3.4 ps (59.4 ps against 56.0 ps).
+The west and south links agree within 16 ps. On average the qh registers see
+the clock 12 ps earlier than the rx registers at SS and 37 ps earlier at FF,
+so the scheduler's side of the qh link should be balanced to the qh row and
+not to the west links. In the same run the sign-off command held every port
+register to within 5% of the period of the top's mean clock arrival, with a
+worst port skew of 33.3 ps.
 
 Register port
 =============
@@ -307,8 +308,12 @@ configuration of ``cpe`` uses as its supply points.
      - every M9 strap of its net that a pad covers, at three points, 117 for
        VDD and 120 for VSS
 
-The engine draws 206.3 mW at the sign-off workload (TT), and each partition
-24.0 mW of it in its own run.
+The engine draws 238.9 mW at the sign-off workload (TT). The top's run
+counts each partition at the 28.05 mW of the partition's own run, whose
+workload (the partition bench's ``traffic`` run) toggles every bus bit at
+random, so the figure is above what the engine's own workload alone gives
+(24.2 mW a partition with the top bench's workload, run record *Partition
+bench, SRAM reads and mutants*).
 
 Static IR drop is shared out as 1.0% within a partition and 2.0% at the
 top, 3% in all, with ideal supplies at the feed points and 1.5 mW for each
@@ -334,6 +339,10 @@ two levels' worst figures.
      - 0.51%
      - 1.46%
      - 1.97%
+   * - make signoff of e2b8eb1, the present grid, partitions at 28.05 mW
+     - 0.68%
+     - 1.58%
+     - 2.26%
 
 Routing layers
 ==============
@@ -377,9 +386,9 @@ databases into ``build/views/cpe/`` and ``build/views/cpe_bank/``.
        register
 
 The Liberty abstracts do not yet agree with flat timing. On the views of the
-7db20c2 build, ``scripts/check_views.tcl`` found 1,360 port checks of the
+e2b8eb1 build, ``scripts/check_views.tcl`` found 1,360 port checks of the
 top more than 5 ps off at each of SS and FF, and 442 (SS) and 308 (FF) of the
-partition. ``write_timing_model`` ignores the derates, keeps one table for
+partition, as on the earlier builds. ``write_timing_model`` ignores the derates, keeps one table for
 each output arc and reads the reset budgets as setup arcs, so the abstracts
 are optimistic for hold. Chip timing is therefore signed off flat, with
 ``cpe.v`` and ``cpe_bank.v`` linked together and the partition's SPEF read
@@ -425,9 +434,9 @@ Scan
 Every flop except the four synchronizer flops is a scan flop. The chains
 shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
 100 MHz. ``scan_en`` also opens every clock gate. Scan ports are timed to
-3 ns in shift mode. The counts below come from ``scripts/scan_chains.tcl``
-on the final databases of the 7db20c2 run, and the Verilator shift
-simulation passed through all ten chains on them.
+3 ns in shift mode. The counts below come from the Verilator shift
+simulation (``scripts/scan_shift.sh``) on the final databases of the e2b8eb1
+run, which passed 5,378 bits through each of the ten chains.
 
 .. list-table::
    :header-rows: 1

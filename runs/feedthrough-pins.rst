@@ -131,6 +131,12 @@ The worst, ``evt_e_svc[8]`` (-9.3 ps), left M6 for 42.6 um of M4. We went
 back to the plan of e441de0 (e2b8eb1) and stopped that build at the top's
 placement.
 
+The clean build of e2b8eb1 repeated the e441de0 partition exactly. Read in
+full there, its seven misses are six westward crossings with M4 pins
+(``head_w_tag[36]`` -4.1 ps to ``head_w_set[15]`` -0.4 ps) and one eastward
+crossing on M6, ``evt_e_flags[4]`` at -0.7 ps. The statement above that the
+crossings on M6 meet holds for the westward ones only.
+
 .. list-table::
    :header-rows: 1
 

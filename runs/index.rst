@@ -250,6 +250,46 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,274
+   * - `feedthrough-pins`_ (every M6 track)
+     - cpe_bank
+     - 2233793
+     - route repair, clean build
+     - -9.3 (feedthroughs)
+     - not read
+     - +9.7
+     - 0
+     - not read
+     - not read
+   * - `feedthrough-pins`_ (wide crossings)
+     - cpe_bank
+     - e2b8eb1 + trial rule
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 27,299 after the first iteration
+     - not read
+   * - `make-signoff`_ (third run)
+     - cpe_bank
+     - e2b8eb1, sign-off at 9d97f37
+     - make signoff, clean
+     - -4.1 (feedthroughs)
+     - not read
+     - +8.2
+     - 0
+     - 0
+     - 3,404
+   * - `make-signoff`_ (third run)
+     - cpe
+     - e2b8eb1, sign-off at 9d97f37
+     - make signoff, clean
+     - +2.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,274
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
