@@ -23,6 +23,8 @@ of e2b8eb1 with an empty `build/` (`runs/make-signoff.rst`, third run). The
 clone was moved to 9d97f37 before the sign-off steps; that commit changes
 only the sign-off configuration, documents and scripts that no stage reads,
 so no stage was redone. The run ended with "signoff: 11 passed, 0 failed".
+`scripts/check_views.tcl` (both levels), `scripts/port_budgets.tcl` and
+`scripts/port_clock.tcl` were then run by hand on the same build folder.
 The sign-off command `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
@@ -37,7 +39,7 @@ PASS counts as signed off.
 | Top cells | 18,000 planned | 32,140 synthesized, 34,682 placed; 191,324 logic cells over both levels | `signoff cpe` |
 | Partition outline | 7,930 to 8,090 um2 | 8,008.9 um2 (83.322 x 96.120 um), utilisation 56.1% | `signoff cpe_bank` |
 | Strip | at most 94,500 um2, channels at most 12 um | 92,238.9 um2 (854.064 x 108.0 um), channels 10.42 um | `signoff cpe`, `scripts/check_top.tcl` |
-| SLVT share | at most 25% | partition 4.0%, top 4.0% (1,353 of 34,184) | final databases |
+| SLVT share | at most 25% | partition 4.0% (938 of 23,510), top 4.0% (1,353 of 34,184) | final databases, `scripts/check_top.tcl` |
 | Partition setup, SS | 0 ps | **-4.1 ps on 7 of 634 feedthroughs (open)**; all else met | `signoff cpe_bank` |
 | Partition hold, FF | 0 ps | +8.2 ps | `signoff cpe_bank` |
 | Partition clock slew, TT | 60 ps | 23.2 ps | `signoff cpe_bank` |
