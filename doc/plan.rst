@@ -671,7 +671,10 @@ at most 2.7 um.
 
 * Partitions route signals up to M6, the top up to M7.
 * Static IR drop is shared out as 1.0% within a partition and 2.0% at the
-  top, 3% in all, with 1.5 mW for each SRAM.
+  top, 3% in all, with 1.5 mW for each SRAM. In the make signoff run of
+  e2b8eb1 each partition drew 28.05 mW under its own bench's busier
+  workload, and the top, which counts every partition at that figure,
+  238.9 mW. The drops were 0.68% and 1.58%.
 
 Scan
 ====
