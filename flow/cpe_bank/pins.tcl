@@ -70,10 +70,19 @@ set band_top [expr {$die_height - 2.0}]
 set strap_start [expr {$core_bottom + $::env(BANK_M6_STRAP_OFFSET)}]
 set strap_extent [expr {2 * $::env(BANK_M6_STRAP_WIDTH) + $::env(BANK_M6_STRAP_SPACING)}]
 
+# M4 slots keep 0.048 um from the row edges. There the followpin rails rise to the M5 straps in
+# via stacks every 5.4 um, and a crossing on a track next to a rail stepped round each of them on
+# M3 and M2: all six M4 crossings over their budget had their pins within 0.024 um of a rail.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set m4_slots {}
-for {set y 0.012} {$y < $band_top} {set y [expr {$y + 0.096}]} {
-  if {$y > $band_bottom} {
+set last_slot -1.0
+for {set track 0} {0.012 + $track * 0.048 < $band_top} {incr track} {
+  set y [expr {round((0.012 + $track * 0.048) * 1000) / 1000.0}]
+  set rows_up [expr {($y - $core_bottom) / $row_height}]
+  set rail [expr {abs($rows_up - round($rows_up)) * $row_height}]
+  if {$y > $band_bottom && $rail > 0.047 && $y - $last_slot > 0.095} {
     lappend m4_slots [list $y M4 0.024]
+    set last_slot $y
   }
 }
 set m6_slots {}
