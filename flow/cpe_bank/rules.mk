@@ -91,11 +91,12 @@ $(BANK_BUILD)/routed.odb: $(BANK_BUILD)/global_routed.odb $(STAMPS)/bank_route.s
 	$(BANK_ORFS) do-5_2_route
 	cp $(BANK_RESULTS)/5_2_route.odb $@
 
-# ROUTE REPAIR, FILL, FINAL REPORT AND GDS
+# ROUTE REPAIR, CROSSING ECO, FILL, FINAL REPORT AND GDS
 # Slew, setup and hold are repaired once more on extracted parasitics, and every signal net is
-# routed again from its guides. The repair starts from the detailed route's own database each
-# time.
-$(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl flow/common/route_repair.tcl constraints/cpe_bank_flow.sdc constraints/cpe_bank_func.sdc))
+# routed again from its guides. The crossings that are still within 2 ps of their budget are then
+# routed again with the nets on their tracks (crossing_eco.tcl). The repair starts from the
+# detailed route's own database each time.
+$(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl flow/common/route_repair.tcl flow/cpe_bank/crossing_eco.tcl flow/cpe_bank/feedthrough_guides.tcl constraints/cpe_bank_flow.sdc constraints/cpe_bank_func.sdc))
 
 bank-final: $(BANK_BUILD)/final.gds
 
@@ -108,6 +109,8 @@ $(BANK_BUILD)/final.gds: $(BANK_BUILD)/routed.odb $(STAMPS)/bank_final.sha
 	cp $(BANK_BUILD)/routed.odb $(BANK_RESULTS)/5_2_route.odb
 	$(BANK_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_bank_flow.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
+	$(BANK_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_bank_flow.sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/cpe_bank/crossing_eco.tcl RUN_LOG_NAME_STEM=5_2_crossing_eco run
 	$(BANK_ORFS) FILL_CELLS="$(BANK_FILL_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_BUILD)/final.odb
 	cp $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/final.spef
