@@ -589,8 +589,11 @@ Floorplan
   366 pairs on M6 and 200 on M4. The eastward pairs (evt, ret, take) take
   the lowest M6 slots, next to the directory, and the westward pairs (passed
   head and status lanes) the rest. The bank's own bus pins (bank bit 0,
-  lane 0) are on M4. Each crossing is routed straight on its pin's layer
-  from the buffer at its input pin. ``clk`` is centred on the north edge,
+  lane 0) are on M4, and every M4 slot keeps 0.048 um from the row edges,
+  where the followpin rails rise to the M5 straps in via stacks. Each
+  crossing's buffer stands in the row of its input pin against the core
+  edge, held there through legalization and repair, and the crossing is
+  routed straight on its pin's layer from it. ``clk`` is centred on the north edge,
   with the reset, scan and test pins beside it on M5.
 * The top's M6 straps have the partition's pitch (5.4 um) and heights, so
   that in the channels they stand in line with the partition's straps and

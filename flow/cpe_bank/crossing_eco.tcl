@@ -23,6 +23,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ROUTE_REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
+# Slack in ps, the unit of the libraries.
 proc crossing_slacks {} {
   set slacks {}
   set block [ord::get_db_block]
@@ -37,7 +38,7 @@ proc crossing_slacks {} {
       continue
     }
     set path [find_timing_paths -to [get_ports [$bterm getName]] -path_delay max]
-    dict set slacks [$bterm getName] [expr {[get_property $path slack] * 1e12}]
+    dict set slacks [$bterm getName] [get_property $path slack]
   }
   return $slacks
 }
