@@ -68,7 +68,7 @@ puts "Place: $untapped tapped feedthroughs split from the bank's own loads"
 # driven across the partition by its own SLVT buffer and a bus sees the same delay at the edge in
 # every copy. The crossing buffers go first, those of M4 crossings ahead of M6 ones, and are
 # FIRM and dont_touch, so that legalization and repair leave them where they are. Legalized from
-# their pins' centres instead, they stood up to 4.3 um above or below their pins, and the column
+# their pins' centres instead, they stood up to 18 rows (4.9 um) from their pins, and the column
 # on M3 from the buffer to the pin's row took the worst M4 crossings over their 55 ps. The other
 # port buffers are placed the same way after them and left to legalization.
 set site [[lindex [$block getRows] 0] getSite]
@@ -181,6 +181,10 @@ foreach item [lsort -integer -index 0 [lsort -integer -index 1 $items]] {
     $inst setOrient [dict get $rows $row_y orient]
     $inst setLocation $x $row_y
     if {$rank < 2} {
+      # global_connect leaves a dont_touch cell alone, so the supply pins are tied here first.
+      foreach supply {VDD VSS} {
+        [$inst findITerm $supply] connect [$block findNet $supply]
+      }
       $inst setPlacementStatus FIRM
       $inst setDoNotTouch 1
       incr held
