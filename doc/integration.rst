@@ -13,8 +13,11 @@ and a bump map on M9, and reaches every signal pin from outside the
 outline.
 
 Unless a figure names another run, the layout figures below come from the
-final databases and sign-off outputs of the ``make signoff`` run of e2b8eb1
-(run record *make signoff from a clean checkout*, third run).
+final databases and sign-off outputs of the ``make signoff`` run of bd9ec3b
+(run record *make signoff from a clean checkout*, fourth run). In that run
+the partition missed setup on two feedthroughs by 0.49 ps and its supply
+check, and the top missed the slew limit at four pins; the README lists what
+is open.
 
 Placement and pins
 ==================
@@ -92,7 +95,7 @@ outputs of each interface, midway between early and late arrival, from
 "All links" is rx, db, qh, cq, cr and the register port together, and
 "every sink" is every flop and SRAM clock pin of the flat design.
 
-.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of e2b8eb1
+.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of bd9ec3b
    :header-rows: 1
 
    * - Interface
@@ -109,142 +112,164 @@ outputs of each interface, midway between early and late arrival, from
    * - rx
      - ``clk``
      - 51
-     - 508.4
-     - 522.2
-     - 518.9
-     - 13.8
-     - 343.0
-     - 355.2
-     - 351.9
-     - 12.1
+     - 525.1
+     - 531.8
+     - 529.1
+     - 6.6
+     - 354.8
+     - 361.5
+     - 358.8
+     - 6.7
    * - db
      - ``clk``
      - 51
-     - 508.4
-     - 521.1
-     - 515.8
-     - 12.7
-     - 343.0
-     - 353.7
-     - 349.3
-     - 10.6
+     - 524.9
+     - 531.6
+     - 527.9
+     - 6.7
+     - 354.6
+     - 361.3
+     - 357.5
+     - 6.7
    * - qh
      - ``clk``
      - 50
-     - 498.3
-     - 513.4
-     - 506.5
-     - 15.1
-     - 311.0
-     - 319.2
-     - 315.4
-     - 8.2
+     - 518.2
+     - 529.5
+     - 524.0
+     - 11.2
+     - 322.5
+     - 331.8
+     - 327.5
+     - 9.3
    * - cq
      - ``clk``
      - 64
-     - 507.6
-     - 514.0
-     - 512.2
+     - 520.1
+     - 528.8
+     - 527.0
+     - 8.8
+     - 352.2
+     - 358.5
+     - 356.9
      - 6.4
-     - 342.2
-     - 348.0
-     - 346.2
-     - 5.8
    * - cr
      - ``clk``
      - 37
-     - 507.0
-     - 512.4
-     - 510.3
-     - 5.4
-     - 342.2
-     - 347.1
-     - 345.0
-     - 4.9
+     - 523.2
+     - 528.4
+     - 527.6
+     - 5.2
+     - 353.6
+     - 358.3
+     - 357.5
+     - 4.7
    * - register port
      - ``reg_clk``
      - 54
-     - 143.5
-     - 145.0
-     - 144.2
-     - 1.5
+     - 143.7
+     - 147.1
+     - 145.3
+     - 3.4
      - 83.5
-     - 89.0
-     - 86.7
-     - 5.5
+     - 90.6
+     - 87.5
+     - 7.1
    * - ``rst_n`` synchronizer
      - ``clk``
      - 2
-     - 515.4
-     - 515.5
-     - 515.5
+     - 527.9
+     - 527.9
+     - 527.9
      - 0.0
-     - 349.1
-     - 349.1
-     - 349.1
+     - 357.3
+     - 357.4
+     - 357.4
      - 0.0
    * - ``reg_rst_n`` synchronizer
      - ``reg_clk``
      - 2
-     - 144.3
-     - 145.0
-     - 144.7
-     - 0.7
-     - 88.1
-     - 88.8
-     - 88.5
-     - 0.7
-   * - scan chain ends
-     - ``clk``
-     - 18
-     - 490.5
-     - 558.7
-     - 521.3
-     - 68.2
-     - 316.6
-     - 363.6
-     - 338.5
-     - 47.0
+     - 145.4
+     - 145.4
+     - 145.4
+     - 0.0
+     - 88.9
+     - 88.9
+     - 88.9
+     - 0.0
    * - scan chain ends
      - ``reg_clk``
      - 2
-     - 144.6
-     - 144.9
-     - 144.7
-     - 0.3
-     - 88.6
-     - 89.0
-     - 88.8
-     - 0.4
+     - 146.4
+     - 146.4
+     - 146.4
+     - 0.0
+     - 90.1
+     - 90.2
+     - 90.1
+     - 0.1
+   * - scan chain ends
+     - ``clk``
+     - 18
+     - 511.4
+     - 563.2
+     - 537.9
+     - 51.8
+     - 331.1
+     - 366.6
+     - 347.8
+     - 35.5
    * - all links
      - ``clk``
      - 253
-     - 498.3
-     - 522.2
-     - 512.9
-     - 23.9
-     - 311.0
-     - 355.2
-     - 341.7
-     - 44.2
+     - 518.2
+     - 531.8
+     - 527.1
+     - 13.6
+     - 322.5
+     - 361.5
+     - 351.7
+     - 39.0
+   * - all links
+     - ``reg_clk``
+     - 54
+     - 143.7
+     - 147.1
+     - 145.3
+     - 3.4
+     - 83.5
+     - 90.6
+     - 87.5
+     - 7.1
    * - every sink
      - ``clk``
-     - 28,996
-     - 465.4
-     - 566.9
-     - 521.8
-     - 101.5
-     - 310.4
-     - 377.4
-     - 339.4
-     - 67.0
+     - 28996
+     - 475.5
+     - 570.2
+     - 530.1
+     - 94.7
+     - 317.3
+     - 379.5
+     - 345.6
+     - 62.2
+   * - every sink
+     - ``reg_clk``
+     - 59
+     - 143.7
+     - 147.1
+     - 145.3
+     - 3.4
+     - 83.5
+     - 90.6
+     - 87.6
+     - 7.1
 
-The west and south links agree within 16 ps. On average the qh registers see
-the clock 12 ps earlier than the rx registers at SS and 37 ps earlier at FF,
-so the scheduler's side of the qh link should be balanced to the qh row and
-not to the west links. In the same run the sign-off command held every port
-register to within 5% of the period of the top's mean clock arrival, with a
-worst port skew of 33.3 ps.
+The west and south links agree within 3 ps at SS and 2 ps at FF. On average
+the qh registers see the clock 5 ps earlier than the rx registers at SS and
+31 ps earlier at FF, so the scheduler's side of the qh link should be
+balanced to the qh row and not to the west links. In the same run the
+sign-off command held every port register to within 5% of the period of the
+top's mean clock arrival, with a worst port skew of 35.2 ps.
 
 Register port
 =============
@@ -309,7 +334,7 @@ configuration of ``cpe`` uses as its supply points.
        VDD and 120 for VSS
 
 The engine draws 238.9 mW at the sign-off workload (TT). The top's run
-counts each partition at the 28.05 mW of the partition's own run, whose
+counts each partition at the 28.04 mW of the partition's own run, whose
 workload (the partition bench's ``traffic`` run) toggles every bus bit at
 random, so the figure is above what the engine's own workload alone gives
 (24.2 mW a partition with the top bench's workload, run record *Partition
@@ -343,6 +368,11 @@ two levels' worst figures.
      - 0.68%
      - 1.58%
      - 2.26%
+   * - make signoff of bd9ec3b, partitions at 28.04 mW
+     - not computed: the supply pins of the 566 crossing buffers were on no
+       net (fixed in 42100dc); 0.70% in the trial build of the crossing ECO
+     - 1.58%
+     - 2.28% with the trial's partition figure
 
 Routing layers
 ==============
@@ -386,11 +416,13 @@ databases into ``build/views/cpe/`` and ``build/views/cpe_bank/``.
        register
 
 The Liberty abstracts do not yet agree with flat timing. On the views of the
-e2b8eb1 build, ``scripts/check_views.tcl`` found 1,360 port checks of the
+bd9ec3b build, as on the e2b8eb1 build, ``scripts/check_views.tcl`` found 1,360 port checks of the
 top more than 5 ps off at each of SS and FF, and 442 (SS) and 308 (FF) of the
-partition, as on the earlier builds. ``write_timing_model`` ignores the derates, keeps one table for
+partition. ``write_timing_model`` ignores the derates, keeps one table for
 each output arc and reads the reset budgets as setup arcs, so the abstracts
-are optimistic for hold. Chip timing is therefore signed off flat, with
+are optimistic for hold: in the bd9ec3b build the top's sign-off, on the
+abstracts, read +8.8 ps of hold at FF, and flat timing +0.5 ps (a head lane
+flop of ``u_bank1`` to ``u_issue.lane_word[86]``). Chip timing is therefore signed off flat, with
 ``cpe.v`` and ``cpe_bank.v`` linked together and the partition's SPEF read
 once under each ``u_bank0`` to ``u_bank7``, as ``scripts/flat_timing.tcl``
 does for the engine alone.
@@ -435,7 +467,7 @@ Every flop except the four synchronizer flops is a scan flop. The chains
 shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
 100 MHz. ``scan_en`` also opens every clock gate. Scan ports are timed to
 3 ns in shift mode. The counts below come from the Verilator shift
-simulation (``scripts/scan_shift.sh``) on the final databases of the e2b8eb1
+simulation (``scripts/scan_shift.sh``) on the final databases of the bd9ec3b
 run, which passed 5,378 bits through each of the ten chains.
 
 .. list-table::

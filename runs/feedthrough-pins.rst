@@ -180,3 +180,101 @@ fills to a third, over the whole width of the partition, and the router
 could not place them among the logic. No timing was read from either
 trial.
 
+
+Buffers in their pins' rows, M4 slots clear of the rails
+=========================================================
+
+Read on the final database and SPEF of the clean build of e2b8eb1, all six
+M4 misses had their pins within 0.024 um of a row edge. There the followpin
+rails rise to the M5 straps in via stacks every 5.4 um, and
+``head_w_flags[25]`` stepped round each of them on M3 and M2 over the whole
+width. The crossing buffers, legalized from their pins' centres, stood up to
+18 rows (4.9 um) from their pins: 97 of 566 were in the pin's own row, and
+the worst crossing, ``head_w_tag[36]``, had 3.5 um of M3 from its buffer to
+the pin's row. Larger buffers do not help: in ``sta`` on that SPEF,
+``BUFx16f``, ``BUFx24``, ``BUFx12`` and ``BUFx10`` in SLVT took the three
+worst crossings 2 to 7 ps further over than ``BUFx12f``. A buffer halfway
+across, estimated at placement, lost 10 ps, since the port's driver
+(``BUFx4`` RVT, about 2.6 ps a fF) then drives half the wire.
+
+bd9ec3b changes two things:
+
+* M4 pin slots keep 0.048 um from the row edges (418 slots for 270 pins)
+  (``flow/cpe_bank/pins.tcl``).
+* Each crossing buffer is placed in its pin's row against the core edge,
+  M4 crossings first, and is FIRM and dont_touch from then on
+  (``flow/cpe_bank/place.tcl``). A trial on the placed database of e2b8eb1
+  held 562 of 566 in the pin's row and 4 in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean build of e2b8eb1
+     - clean build of bd9ec3b
+   * - global route, flow's slack
+     - -5.8 ps
+     - +2.8 ps
+   * - route repair, before
+     - -3.5 ps, 10 endpoints
+     - -10.8 ps, 59 endpoints (internal, ``u_queue.entries[692]``)
+   * - route repair, after
+     - -4.1 ps, 7 endpoints
+     - -0.5 ps, 2 endpoints
+   * - sign-off output setup, SS
+     - -4.1 ps, 7 of 634
+     - -0.49 ps, 2 of 634
+   * - M4 crossings: worst, median
+     - -4.1 ps, +7.6 ps
+     - -0.5 ps, +8.9 ps
+   * - M6 crossings: worst, median
+     - -0.7 ps, +10.4 ps
+     - +1.7 ps, +11.6 ps
+
+The crossing figures were read in ``sta`` at SS, on sign-off's SPEF for
+e2b8eb1 and on the flow's final SPEF for bd9ec3b, whose worst figure is
+sign-off's.
+
+The two misses left were pushed off their tracks. ``head_w_flags[48]``
+(-0.49 ps) ran 54.1 um on M4 and 27.3 um on M6 in 4 um pieces, because 14
+other nets of the bank had short M4 wires on its track at 49.020 um.
+``head_w_svc[117]`` (-0.11 ps) left its track at 72.972 um and ran beside
+the rail at 73.17 um, stepping round its via stacks.
+
+The same build failed sign-off's grid and IR checks: the 1,132 supply pins
+of the 566 crossing buffers were on no net, since ``global_connect`` leaves
+dont_touch cells alone. 42100dc ties them in ``place.tcl`` before the cells
+are made dont_touch.
+
+Crossing ECO
+============
+
+``flow/cpe_bank/crossing_eco.tcl`` (8d5c433, 4d7bf40) runs after the route
+repair. It takes each crossing within 2 ps of its budget, removes its wires
+and those of every net with a wire end on its track, guides the crossing
+straight again and routes only the nets without wires. It reads the route
+repair's SPEF rather than extracting: extraction in the session drops the
+router's patches, and the first trial, which extracted, reached 328,296
+violations at 30% of the first iteration. Reading the SPEF instead, the
+same route reached 330.
+
+The stage ran in a trial build from the routed partition of the clean build
+of bd9ec3b, at 4 threads (37 minutes), and then fill, the final report and
+the GDS. The supply pins of the crossing buffers were then tied by hand on
+the final database, as 42100dc does in the flow.
+
+::
+
+  CROSSING ECO before: worst crossing -0.5 ps, 2 of 566 below 0, setup -0.5 ps, hold 9.1 ps
+  [INFO FLW-0960] 4 crossings and 51 nets on their tracks routed again
+  CROSSING ECO after: worst crossing 1.5 ps, 0 of 566 below 0, setup 1.5 ps, hold 9.4 ps
+
+The route took five iterations (767, 278, 268, 2 and 0 violations).
+``head_w_flags[48]`` now runs 76.9 um on M4 and 4.4 um on M6.
+
+``signoff run signoff/cpe_bank.toml -j 4`` on that trial build gave
+SIGNOFF FAIL with 28 checks passed. The only failure is the pending row
+``cpe_bank:slack:output_setup/func/SS``, under which nothing fails any more.
+Setup is +1.5 ps, hold +9.3 ps, IR drop 0.65% (VDD) and 0.70% (VSS), and
+grid, IR, DRC, LVS, routing and mutants pass. This is a trial build, not a
+clean ``make signoff``. The top was not built on it.

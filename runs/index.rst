@@ -290,6 +290,36 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,274
+   * - `make-signoff`_ (fourth run)
+     - cpe_bank
+     - bd9ec3b
+     - make signoff, clean
+     - -0.5 (feedthroughs)
+     - -0.6
+     - +9.1
+     - 0
+     - 0
+     - 3,402
+   * - `make-signoff`_ (fourth run)
+     - cpe
+     - bd9ec3b
+     - make signoff, clean
+     - +4.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 5,285
+   * - `feedthrough-pins`_ (crossing ECO)
+     - cpe_bank
+     - 4d7bf40, trial build from the routed partition of bd9ec3b
+     - crossing ECO, fill, final; signoff
+     - +1.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,402
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst

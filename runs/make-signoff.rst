@@ -263,3 +263,95 @@ IR drop from 1.36% to 1.58% against 2.0%.
      - FAIL, 28 checks passed (levels)
      - OPEN, 28 checks passed (levels pending)
 
+
+Fourth run, bd9ec3b
+===================
+
+``make signoff NUM_CORES=11`` ran on a fresh clone of bd9ec3b with an empty
+``build/`` folder, pinned to 11 cores. The partition went from RTL to its
+views in 77 minutes, the top to GDS in 91 more, both levels' views took 2
+minutes and the sign-off steps 49. The whole run took 3 hours 40 minutes.
+``runs/signoff.csv`` holds its ``--record`` figures. The script ended with
+"signoff: 9 passed, 2 failed", the two being the sign-off runs of both
+levels.
+
+The partition had its crossing buffers held in their pins' rows and its M4
+pins clear of the rails (``runs/feedthrough-pins.rst``)::
+
+  ROUTE REPAIR before: setup -10.8 ps, hold -1.4 ps, setup endpoints 59, hold endpoints 1, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup -0.5 ps, hold 9.1 ps, setup endpoints 2, hold endpoints 0, slew violations 0, capacitance violations 0
+
+The top, on those views::
+
+  ROUTE REPAIR before: setup -8.7 ps, hold -24.1 ps, setup endpoints 15, hold endpoints 3, slew violations 9, capacitance violations 0
+  ROUTE REPAIR repaired: setup 1.2 ps, hold 10.1 ps, setup endpoints 0, hold endpoints 0, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup -3.8 ps, hold 8.8 ps, setup endpoints 3, hold endpoints 0, slew violations 4, capacitance violations 0
+  THRESHOLD SWAP after: setup 4.9 ps, hold 8.8 ps, setup endpoints 0, hold endpoints 0
+  [INFO FLW-0940] 40 cells swapped to SLVT, 0 kept for hold; SLVT 390 of 35046 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - ``signoff run signoff/cpe_bank.toml -j 11 --record``
+     - SIGNOFF FAIL, 25 checks passed. Failed: grid (1,132 supply pins of
+       the crossing buffers on no net) and IR (could not count those cells'
+       current). Open: slack (-0.49 ps on 2 of 634 outputs, pending)
+   * - ``signoff run signoff/cpe.toml -j 11 --record``
+     - SIGNOFF FAIL, 27 checks passed. Failed: electrical (slew 328.6 ps
+       against 320 ps at the 4 loads of ``net4886``, at SS in both modes).
+       Open: levels (pending)
+   * - flat timing, func and shift at SS and FF
+     - pass: setup +4.9 ps at SS, hold +0.5 ps at FF in both modes
+   * - reset simulation
+     - pass at both levels
+   * - partition scan shift (Verilator)
+     - pass, 3,174 bits through 2,974 flops
+   * - floorplan check of the partition, ``scripts/check_top.tcl``
+     - pass, SLVT 390 of 35,046 top cells (1.1%)
+   * - top scan shift (Verilator)
+     - pass, 5,378 bits through each of the ten chains
+
+By hand on the same build: ``scripts/check_views.tcl`` failed with the
+counts of the e2b8eb1 build (442 and 308 partition ports, 1,360 top port
+checks a corner), ``scripts/port_clock.tcl`` passed, and
+``scripts/port_budgets.tcl`` wrote ``doc/budgets.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e2b8eb1, third run
+     - bd9ec3b, fourth run
+   * - Partition output setup, SS
+     - -4.1 ps, 7 of 634
+     - -0.49 ps, 2 of 634
+   * - Partition hold, FF
+     - +8.2 ps
+     - +9.1 ps
+   * - Partition grid, IR drop
+     - pass, 0.68%
+     - fail, not computed
+   * - Top setup, SS / hold, FF
+     - +2.5 ps / +6.9 ps
+     - +4.9 ps / +8.8 ps
+   * - Top slew, SS
+     - met
+     - 328.6 ps at 4 pins
+   * - Top IR drop
+     - 1.58%
+     - 1.58%
+   * - Flat timing, setup SS / hold FF
+     - +2.5 ps / +5.2 ps
+     - +4.9 ps / +0.5 ps
+   * - SLVT share, top
+     - 4.0%
+     - 1.1%
+
+The flat hold figure fell from +5.2 to +0.5 ps, at a path from a head lane
+flop of ``u_bank1`` to ``u_issue.lane_word[86]`` at the top, while the top's
+sign-off on the partition's abstracts read +8.8 ps. The supply miss is
+fixed in 42100dc, and the partition's feedthroughs met in a trial build of
+the crossing ECO (``runs/feedthrough-pins.rst``). Neither has been through a
+clean run.

@@ -125,3 +125,20 @@ The full reroute lost 10 ps of the repair's estimate. Flat timing on both
 runs (``scripts/flat_timing.tcl``) gave setup -8.8 ps at SS and hold +0.4 ps
 at FF in both modes. The top's scan shift (Verilator) passed on all ten
 chains and ``scripts/check_top.tcl`` passed (SLVT 0 of 34,942 cells).
+
+Why the incremental route failed
+================================
+
+The route repair extracts parasitics at its start, in the session that
+later routes. Extraction drops the router's patches (min-area and corner
+fixes) from the database, and a detailed route on such a database finds a
+violation on nearly every net. The partition's crossing ECO showed it on the
+routed partition of bd9ec3b: with extraction in the session, the first
+iteration reached 328,296 violations at 30%, close to the 338,433 above;
+with the route repair's SPEF read instead, the same route of 55 nets reached
+330 at 30% and routed clean in five iterations
+(``runs/feedthrough-pins.rst``, Crossing ECO). The attempt behind the
+338,433 was not run again, so that it had the same cause is inferred from
+its script, not measured. The route repair still routes every signal net
+again; an ECO that keeps the wires of untouched nets, with extraction in a
+session of its own, has not been tried at either level.

@@ -13,20 +13,36 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 
 ## State
 
-The design is **not signed off**. Both levels are SIGNOFF OPEN: every check
-passes except the partition's output setup on 7 feedthroughs, and the top's
-level check, which waits for the partition. The RTL is frozen at 66788d1
-(see the plan, section RTL freeze).
+The design is **not signed off**. In the last clean build both levels are
+SIGNOFF FAIL. The partition missed output setup on 2 of its 566
+feedthroughs (-0.49 ps), and its grid and IR checks failed because the
+supply pins of the crossing buffers were left on no net. The top missed the
+slew limit at 4 pins (328.6 ps against 320 ps), and its level check waits
+for the partition. Every other check passed at both levels. The RTL is frozen at
+66788d1 (see the plan, section RTL freeze).
 
 The figures below come from one `make signoff NUM_CORES=11` on a fresh clone
-of e2b8eb1 with an empty `build/` (`runs/make-signoff.rst`, third run). The
-clone was moved to 9d97f37 before the sign-off steps; that commit changes
-only the sign-off configuration, documents and scripts that no stage reads,
-so no stage was redone. The run ended with "signoff: 11 passed, 0 failed".
-`scripts/check_views.tcl` (both levels), `scripts/port_budgets.tcl` and
-`scripts/port_clock.tcl` were then run by hand on the same build folder.
-The sign-off command `signoff` is the project's sign-off, and only SIGNOFF
-PASS counts as signed off.
+of bd9ec3b with an empty `build/` (`runs/make-signoff.rst`, fourth run),
+which ended with "signoff: 9 passed, 2 failed" (the sign-off runs of both levels). `scripts/check_views.tcl`
+(both levels), `scripts/port_budgets.tcl` and `scripts/port_clock.tcl` were
+then run by hand on the same build folder. The sign-off command `signoff` is
+the project's sign-off, and only SIGNOFF PASS counts as signed off.
+
+Three later commits change the partition's flow, and no clean
+`make signoff` has run on them yet:
+
+* 42100dc ties the supply pins of the crossing buffers before they are made
+  dont_touch.
+* 8d5c433 and 4d7bf40 add a crossing ECO after the route repair. It routes
+  again each crossing within 2 ps of its budget, together with the nets on
+  its track.
+
+In a trial build from the routed partition of bd9ec3b, the ECO left every
+crossing met: worst +1.5 ps, hold +9.3 ps, IR drop 0.70%. The supply pins
+were tied by hand there, as 42100dc does in the flow. `signoff` then passed
+every partition check except the pending row for the feedthroughs, under
+which nothing failed any more; that row has since been removed
+(`runs/feedthrough-pins.rst`). The top was not built on that trial.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,49 +51,56 @@ PASS counts as signed off.
 | Idle latency, qh pins to cq | 20 cycles | 14, every bank | `signoff cpe`, bench latency |
 | Coverage, top / partition | 90% lines and branches | 99.8%, 99.3% / 100%, 100% | `signoff` |
 | Mutants, top / partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 / 28 of 30, 18 of 20 (own bench alone 27 of 30, 18 of 20) | `signoff` |
-| Partition cells | 22,000 planned | 23,251 synthesized, 23,510 placed | `signoff cpe_bank` |
-| Top cells | 18,000 planned | 32,140 synthesized, 34,682 placed; 191,324 logic cells over both levels | `signoff cpe` |
-| Partition outline | 7,930 to 8,090 um2 | 8,008.9 um2 (83.322 x 96.120 um), utilisation 56.1% | `signoff cpe_bank` |
+| Partition cells | 22,000 planned | 23,251 synthesized, 23,504 placed | `signoff cpe_bank` |
+| Top cells | 18,000 planned | 32,140 synthesized, 35,544 placed; 191,324 logic cells over both levels | `signoff cpe` |
+| Partition outline | 7,930 to 8,090 um2 | 8,008.9 um2 (83.322 x 96.120 um) | `signoff cpe_bank` |
 | Strip | at most 94,500 um2, channels at most 12 um | 92,238.9 um2 (854.064 x 108.0 um), channels 10.42 um | `signoff cpe`, `scripts/check_top.tcl` |
-| SLVT share | at most 25% | partition 4.0% (938 of 23,510), top 4.0% (1,353 of 34,184) | final databases, `scripts/check_top.tcl` |
-| Partition setup, SS | 0 ps | **-4.1 ps on 7 of 634 feedthroughs (open)**; all else met | `signoff cpe_bank` |
-| Partition hold, FF | 0 ps | +8.2 ps | `signoff cpe_bank` |
-| Partition clock slew, TT | 60 ps | 23.2 ps | `signoff cpe_bank` |
-| Partition IR drop | 1.0% | 0.68% at 28.05 mW | `signoff cpe_bank` |
-| Top setup, SS | 0 ps | +2.5 ps | `signoff cpe` |
-| Top hold and removal, both modes | 0 ps | +6.9 ps at FF | `signoff cpe` |
-| Top slew, port buffers, clocks, port skew | limits | met (clock slew 31.1 ps, port skew 33.3 ps) | `signoff cpe` |
+| SLVT share | at most 25% | partition 4.1% (956 of 23,504), top 1.1% (390 of 35,046) | final databases, `scripts/check_top.tcl` |
+| Partition setup, SS | 0 ps | **-0.49 ps on 2 of 634 outputs, both feedthroughs (fail)**; all else met | `signoff cpe_bank` |
+| Partition hold, FF | 0 ps | +9.1 ps | `signoff cpe_bank` |
+| Partition clock slew, TT | 60 ps | 24.5 ps | `signoff cpe_bank` |
+| Partition grid and IR drop | every supply pin on its net; 1.0% | **1,132 supply pins of the crossing buffers on no net, so IR drop could not be computed (fail)** | `signoff cpe_bank` |
+| Top setup, SS | 0 ps | +4.9 ps | `signoff cpe` |
+| Top hold and removal, both modes | 0 ps | +8.8 ps at FF | `signoff cpe` |
+| Top slew | 320 ps | **328.6 ps at the 4 loads of one net at SS (fail)** | `signoff cpe` |
+| Top port buffers, clocks, port skew | limits | met (clock slew 20.9 ps, port skew 35.2 ps) | `signoff cpe` |
 | Top IR drop at the bump map | 2.0% | 1.58% at 238.9 mW | `signoff cpe` |
 | DRC, LVS, routing | clean | clean at both levels | `signoff` |
-| Flat timing | 0 ps | met in both modes: setup +2.5 ps at SS, hold +6.3 ps (func) and +5.2 ps (shift) at FF | `scripts/flat_timing.tcl` |
+| Flat timing | 0 ps | met in both modes: setup +4.9 ps at SS, hold +0.5 ps in both modes at FF | `scripts/flat_timing.tcl` |
 | Scan chains | every chain shifts | all ten top chains (5,378 bits each) and the partition pass | `scripts/scan_shift.sh` (Verilator) |
 | Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
 | Liberty abstracts against flat timing | within 5 ps | **off at 442 (SS) and 308 (FF) partition ports, 1,360 top port checks a corner (open)** | `scripts/check_views.tcl` |
-| Sign-off verdict | SIGNOFF PASS | partition OPEN (27 passed, slack), top OPEN (28 passed, levels) | `signoff` |
+| Sign-off verdict | SIGNOFF PASS | partition FAIL (25 passed; grid, IR, slack), top FAIL (27 passed; electrical, levels) | `signoff` |
 
 Closed: function, coverage and mutants at both levels (also with the
-partition's own bench alone, as a release counts them), every layout, power
-and electrical check, the top's timing, flat timing and the own checks.
+partition's own bench alone, as a release counts them), the top's timing,
+DRC, LVS, routing and power, flat timing and the own checks.
 The hand-off views (`make views`), the pin orders (`doc/pins_cpe.rst`,
 `doc/pins_cpe_bank.rst`), the port budgets with their measured slack
 (`doc/budgets.rst`) and the integration notes (`doc/integration.rst`) are
 from this build. Release 1.0 is not made, because neither level is PASS.
 
-Open, as listed in `signoff/pending`:
+Open, as listed in `signoff/pending`, or failing without a row:
 
-* `cpe_bank:slack:output_setup/func/SS` and `feedthrough_budget`: 7 of the
-  partition's 634 feedthrough outputs miss the 55 ps budget, by up to 4.1 ps.
-  Six are westward crossings whose pins stand on M4, and one is the eastward
-  `evt_e_flags[4]` on M6 (-0.7 ps). Four pin plans and two
-  wire rules were tried (`runs/feedthrough-pins.rst`). Every pair on M6 made the
-  crossings slower, because their neighbours then sit on both adjacent
-  tracks, and crossings at twice the width did not route.
-* `cpe:levels:cpe_bank`: the top can't pass its level check until the
-  partition is PASS.
+* The partition's feedthroughs: -0.49 ps on 2 crossings in the clean build.
+  The crossing ECO met them in a trial build, and a clean run of it is
+  still to come. There is no pending row for it, so a miss in the next
+  clean run will fail the partition.
+* The partition's grid and IR checks: the fix (42100dc) has run only in the
+  trial build, where both passed.
+* `cpe:electrical:slew/func/SS` and `cpe:electrical:slew/shift/SS`: one
+  net of the top (`net4886`, a `BUFx3` LVT driving four loads) is 8.6 ps
+  over the slew limit at SS. The route repair's full reroute left it
+  there, although its repair had met every slew limit. Next: a slew ECO on the
+  routed top that keeps the wires of untouched nets.
+* `cpe:levels`: the top passes its level check only when the partition is
+  PASS. The pending row was removed along with the partition's, so the top
+  fails the check until the partition passes.
 * `views_abstracts`: the Liberty abstracts that `write_timing_model`
   writes ignore the derates, keep one table an output arc and read the reset
-  budgets as setup arcs. They are optimistic for hold, so the integration
-  notes ask for flat timing with the netlists and SPEF.
+  budgets as setup arcs. They are optimistic for hold, and flat hold in
+  this build is 8 ps tighter than the top's sign-off at FF, so the
+  integration notes ask for flat timing with the netlists and SPEF.
 
 The layout pictures here and in the plan are of this build
 (`scripts/layout_image.tcl`).
