@@ -593,7 +593,9 @@ Floorplan
   where the followpin rails rise to the M5 straps in via stacks. Each
   crossing's buffer stands in the row of its input pin against the core
   edge, held there through legalization and repair, and the crossing is
-  routed straight on its pin's layer from it. ``clk`` is centred on the north edge,
+  routed straight on its pin's layer from it. After the route repair, each
+  crossing within 2 ps of its budget is routed again together with the
+  nets that hold pieces of its track (crossing ECO). ``clk`` is centred on the north edge,
   with the reset, scan and test pins beside it on M5.
 * The top's M6 straps have the partition's pitch (5.4 um) and heights, so
   that in the channels they stand in line with the partition's straps and
