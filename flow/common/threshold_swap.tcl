@@ -26,7 +26,10 @@ report_state before
 # in the threshold layer, so a swap on the routed database needs no new wire. Each pass takes
 # the worst path to every endpoint within the margin and swaps each logic cell on it to SLVT,
 # unless the cell's pins have less hold slack than the guard, since the swap speeds its hold
-# paths too. Flops and clock cells keep their threshold.
+# paths too. Flops and clock cells keep their threshold. Slack properties and -slack_max are in
+# the libraries' time unit (ps), and the margin and guard in seconds, so each is converted; the
+# clean build of bd9ec3b still compared them as if in ns, which made the margin and the guard
+# about zero.
 set margin [expr {$::env(SWAP_SETUP_MARGIN) * 1e-12}]
 set guard [expr {$::env(SWAP_HOLD_GUARD) * 1e-12}]
 set swapped 0
@@ -34,7 +37,7 @@ set kept 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set candidates {}
   foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max $margin -sort_by_slack] {
+                 -slack_max [sta::time_sta_ui $margin] -sort_by_slack] {
     foreach pin [[$end path] pins] {
       if {![$pin is_driver] || [$pin is_top_level_port]} {
         continue
@@ -60,14 +63,14 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   set count 0
   dict for {inst entry} $candidates {
     lassign $entry sta_inst target
-    set hold 1.0
+    set hold 1e30
     foreach pin [get_pins -of_objects $sta_inst] {
       set slack [get_property $pin slack_min]
       if {$slack ne "INF" && $slack < $hold} {
         set hold $slack
       }
     }
-    if {$hold * 1e-9 < $guard} {
+    if {[sta::time_ui_sta $hold] < $guard} {
       incr kept
       continue
     }
@@ -80,6 +83,56 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     break
   }
 }
+
+# SLEW
+# The route repair's full reroute can leave a few pins over the slew limit that its repair had
+# met: 4 loads of one net of the top in the clean build of bd9ec3b, at 328.6 ps against 320 ps.
+# The driver of each such pin is swapped to its SLVT twin in the same way, unless it is a flop or
+# clock cell, is already SLVT, or has less hold slack than the guard. In sta on that build's sign-off SPEF, the swap took the four
+# pins to 314.0 ps.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+set slew_swapped 0
+set slew_kept 0
+foreach pin_name [slew_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]
+        || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+      continue
+    }
+    set hold 1e30
+    foreach cell_pin [get_pins -of_objects [$driver instance]] {
+      set slack [get_property $cell_pin slack_min]
+      if {$slack ne "INF" && $slack < $hold} {
+        set hold $slack
+      }
+    }
+    if {[sta::time_ui_sta $hold] < $guard} {
+      incr slew_kept
+      continue
+    }
+    $inst swapMaster [$db findMaster "${stem}SL"]
+    incr slew_swapped
+  }
+}
+utl::info FLW 941 "$slew_swapped drivers swapped to SLVT for slew, $slew_kept kept for hold,\
+  [sta::max_slew_violation_count] pins over the slew limit"
 
 # RESULT
 # The parasitics are read once more, so that the figures below rest on the extracted wires.
