@@ -320,6 +320,16 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 3,402
+   * - `threshold-swap`_ (units and slew)
+     - cpe
+     - 7b88950, trial build from the swapped top of bd9ec3b
+     - threshold swap, fill, final; signoff timing
+     - +11.6
+     - 0
+     - +8.8
+     - 0
+     - not run
+     - not read
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst

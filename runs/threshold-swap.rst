@@ -75,3 +75,37 @@ after it wins back what the reroute loses without touching a wire. Holding
 the other nets' wires as special nets while the changed nets are routed, and
 splicing the result back, is the remaining way to keep them and was not
 tried.
+
+Slack units and slew, clean build of bd9ec3b
+============================================
+
+The clean build of bd9ec3b swapped 40 cells and took the top from -3.8 to
++4.9 ps, but left 4 loads of ``net4886`` (driver ``place4887``, ``BUFx3``
+LVT) at 328.6 ps against the 320 ps slew limit, which the route repair's
+reroute had left and sign-off failed. Reading the stage again showed that
+the margin and the guard were about zero: ``find_timing_paths -slack_max``
+and the pins' slack properties are in ps, the libraries' unit, and the
+script had taken them as ns. A print in the stage read
+``sta::time_sta_ui 5e-12`` as 5.0.
+
+7b88950 converts both, and swaps the driver of each pin over the slew limit
+to its SLVT twin under the same hold guard. In ``sta`` on sign-off's SPEF of
+that build, swapping ``place4887`` alone took the four pins to 314.0 ps.
+The stage was then run again in a trial build, on the swapped database of
+the clean build, at 8 threads, and followed by fill, the final report and
+the GDS::
+
+  THRESHOLD SWAP before: setup 4.9 ps, hold 8.8 ps, setup endpoints 0, hold endpoints 0
+  THRESHOLD SWAP pass 1, 21 cells: setup 11.6 ps, hold 8.8 ps, setup endpoints 0, hold endpoints 0
+  [INFO FLW-0941] 1 drivers swapped to SLVT for slew, 0 kept for hold, 0 pins over the slew limit
+  [INFO FLW-0940] 21 cells swapped to SLVT, 0 kept for hold; SLVT 412 of 35046 cells
+
+``signoff run signoff/cpe.toml --only timing`` on that trial build passed
+slack (setup +11.6 ps, hold +8.8 ps), clocks, corners and the SDC checks,
+and met the slew limit. Electrical failed only on the two pending slew
+rows, under which nothing failed any more, and they were removed. Flat
+timing with the clean build's partition read setup +8.8 ps at SS and hold
++0.5 ps at FF in both modes, the same hold path as in the clean build. The
+first pass of the clean build (40 cells) has not been redone with the
+converted margin, since the database before it was not kept. The rest of
+the top's checks were not run on the trial build.

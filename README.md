@@ -28,21 +28,34 @@ which ended with "signoff: 9 passed, 2 failed" (the sign-off runs of both levels
 then run by hand on the same build folder. The sign-off command `signoff` is
 the project's sign-off, and only SIGNOFF PASS counts as signed off.
 
-Three later commits change the partition's flow, and no clean
-`make signoff` has run on them yet:
+Later commits change the flow, and no clean `make signoff` has run on them
+yet:
 
 * 42100dc ties the supply pins of the crossing buffers before they are made
   dont_touch.
-* 8d5c433 and 4d7bf40 add a crossing ECO after the route repair. It routes
-  again each crossing within 2 ps of its budget, together with the nets on
-  its track.
+* 8d5c433 and 4d7bf40 add a crossing ECO to the partition after the route
+  repair. It routes again each crossing within 2 ps of its budget, together
+  with the nets on its track.
+* 7b88950 makes the top's threshold swap read slack in ps, the libraries'
+  unit. Its 5 ps setup margin and 10 ps hold guard had been about zero. The
+  swap now also gives the driver of each pin over the slew limit its SLVT
+  twin.
 
-In a trial build from the routed partition of bd9ec3b, the ECO left every
-crossing met: worst +1.5 ps, hold +9.3 ps, IR drop 0.70%. The supply pins
-were tied by hand there, as 42100dc does in the flow. `signoff` then passed
-every partition check except the pending row for the feedthroughs, under
-which nothing failed any more; that row has since been removed
-(`runs/feedthrough-pins.rst`). The top was not built on that trial.
+The trial builds behind these commits (`runs/feedthrough-pins.rst`,
+`runs/threshold-swap.rst`) started from the clean build's databases:
+
+* Partition, with the crossing ECO and the supply pins tied by hand as
+  42100dc does: every crossing met (worst +1.5 ps), hold +9.3 ps, IR drop
+  0.70%. `signoff` passed every check except the pending row for the
+  feedthroughs, under which nothing failed any more; that row has since
+  been removed.
+* Top, with the swap run again on the clean build's swapped database:
+  setup +11.6 ps, hold +8.8 ps, and no pin over the slew limit. This
+  was measured with `signoff --only timing` and flat timing, and the
+  top's slew rows were removed.
+
+The top has not been built on the partition's trial build, and neither
+trial is a clean run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,7 +93,8 @@ The hand-off views (`make views`), the pin orders (`doc/pins_cpe.rst`,
 (`doc/budgets.rst`) and the integration notes (`doc/integration.rst`) are
 from this build. Release 1.0 is not made, because neither level is PASS.
 
-Open, as listed in `signoff/pending`, or failing without a row:
+Open, as listed in `signoff/pending`, or failing in the clean build
+without a row:
 
 * The partition's feedthroughs: -0.49 ps on 2 crossings in the clean build.
   The crossing ECO met them in a trial build, and a clean run of it is
@@ -88,19 +102,17 @@ Open, as listed in `signoff/pending`, or failing without a row:
   clean run will fail the partition.
 * The partition's grid and IR checks: the fix (42100dc) has run only in the
   trial build, where both passed.
-* `cpe:electrical:slew/func/SS` and `cpe:electrical:slew/shift/SS`: one
-  net of the top (`net4886`, a `BUFx3` LVT driving four loads) is 8.6 ps
-  over the slew limit at SS. The route repair's full reroute left it
-  there, although its repair had met every slew limit. Next: a slew ECO on the
-  routed top that keeps the wires of untouched nets.
+* The top's slew: 328.6 ps against 320 ps at the four loads of `net4886`
+  in the clean build. Its fix (7b88950) has run only in the trial build.
 * `cpe:levels`: the top passes its level check only when the partition is
   PASS. The pending row was removed along with the partition's, so the top
   fails the check until the partition passes.
 * `views_abstracts`: the Liberty abstracts that `write_timing_model`
   writes ignore the derates, keep one table an output arc and read the reset
-  budgets as setup arcs. They are optimistic for hold, and flat hold in
-  this build is 8 ps tighter than the top's sign-off at FF, so the
-  integration notes ask for flat timing with the netlists and SPEF.
+  budgets as setup arcs. They are optimistic for hold: flat hold in this
+  build is +0.5 ps at FF against the top's +8.8 ps on the abstracts. The
+  integration notes therefore ask for flat timing with the netlists and
+  SPEF.
 
 The layout pictures here and in the plan are of this build
 (`scripts/layout_image.tcl`).
