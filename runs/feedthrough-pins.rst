@@ -278,3 +278,14 @@ SIGNOFF FAIL with 28 checks passed. The only failure is the pending row
 Setup is +1.5 ps, hold +9.3 ps, IR drop 0.65% (VDD) and 0.70% (VSS), and
 grid, IR, DRC, LVS, routing and mutants pass. This is a trial build, not a
 clean ``make signoff``. The top was not built on it.
+
+The stage through make
+----------------------
+
+``make bank-final NUM_CORES=11`` on a fresh clone of 0e11b00 with an empty
+``build/`` repeated the clean build of bd9ec3b up to the route repair
+(``ROUTE REPAIR after: setup -0.5 ps, hold 9.1 ps, setup endpoints 2``). The
+crossing ECO then chose the same 4 crossings and 51 nets, routed clean, and
+read ``CROSSING ECO after: worst crossing 1.5 ps, 0 of 566 below 0, setup
+1.5 ps, hold 9.3 ps``. The build was stopped during fill, before the final
+report, so sign-off was not run on it.
