@@ -287,5 +287,7 @@ The stage through make
 (``ROUTE REPAIR after: setup -0.5 ps, hold 9.1 ps, setup endpoints 2``). The
 crossing ECO then chose the same 4 crossings and 51 nets, routed clean, and
 read ``CROSSING ECO after: worst crossing 1.5 ps, 0 of 566 below 0, setup
-1.5 ps, hold 9.3 ps``. The build was stopped during fill, before the final
-report, so sign-off was not run on it.
+1.5 ps, hold 9.3 ps``. The build ended with the partition's GDS (about 81
+minutes). ``signoff run signoff/cpe_bank.toml --only grid`` on it passed,
+7 of 7 items, so the supply pins of the crossing buffers were on their nets;
+no other sign-off check was run on it.
