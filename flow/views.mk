@@ -65,25 +65,36 @@ $(VIEWS_CPE)/cpe.lef: $(STAMPS)/views_cpe_layout.sha
 # TIMING MODELS
 # Each corner is written in a session of its own, because with several corners loaded every
 # model takes the slow clock-to-output delays. The top's model is written from its routed
-# database with the partition's abstracts in place of the partitions.
+# database with the partition's abstracts in place of the partitions. The written model is then
+# shifted at each port to the derated flat timing, as a maximum and a minimum library, and the
+# top's flat timing reads the partition's views.
+VIEWS_RAW := $(VIEWS_LOGS)/raw
+
 define view_timing
-VIEW_DESIGN=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_WORK=$(VIEWS_LOGS) \
+mkdir -p $(VIEWS_RAW)/$(1)
+VIEW_DESIGN=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_RAW)/$(1) VIEW_WORK=$(VIEWS_LOGS) \
 	  VIEW_DB=$(VIEW_DB_$(1)) VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef VIEW_SDC=constraints/$(1)_func.sdc \
 	  VIEW_LIBS="$(VIEW_LIBS_$(1)_$(2))" \
 	  $(VIEW_SESSION) -log $(VIEWS_LOGS)/$(1)_$(2).log flow/views/timing.tcl
+VIEW_DESIGN=$(1) VIEW_CORNER=$(2) VIEW_RAW=$(VIEWS_RAW)/$(1) VIEW_DIR=$(VIEWS)/$(1) VIEW_WORK=$(VIEWS_LOGS) \
+	  VIEW_VIEWS=$(VIEWS) sta -no_init -exit flow/views/calibrate.tcl > $(VIEWS_LOGS)/$(1)_$(2)_calibrate.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/$(1)_$(2)_calibrate.log; exit 1; }
+grep "^CALIBRATE" $(VIEWS_LOGS)/$(1)_$(2)_calibrate.log
 endef
 
-$(eval $(call stamp,views_cpe_bank_timing,$(VIEW_DB_cpe_bank) $(VIEWS_BANK)/cpe_bank_slow.spef constraints/cpe_bank_func.sdc flow/views/timing.tcl $$(VIEW_ALL_LIBS_cpe_bank)))
-$(eval $(call stamp,views_cpe_timing,$(VIEW_DB_cpe) $(VIEWS_CPE)/cpe_slow.spef constraints/cpe_func.sdc flow/views/timing.tcl $$(VIEW_ALL_LIBS_cpe)))
-$(STAMPS)/views_cpe_bank_timing.sha: $(VIEWS_BANK)/cpe_bank.lef
-$(STAMPS)/views_cpe_timing.sha: $(VIEWS_CPE)/cpe.lef
+VIEW_MODELS = $(foreach corner,slow typical fast,$(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner)_min.lib)
 
-$(VIEWS_BANK)/cpe_bank_slow.lib $(VIEWS_BANK)/cpe_bank_typical.lib $(VIEWS_BANK)/cpe_bank_fast.lib &: $(STAMPS)/views_cpe_bank_timing.sha
+$(eval $(call stamp,views_cpe_bank_timing,$(VIEW_DB_cpe_bank) $(VIEWS_BANK)/cpe_bank_slow.spef constraints/cpe_bank_func.sdc flow/views/timing.tcl flow/views/calibrate.tcl scripts/check_views.tcl $$(VIEW_ALL_LIBS_cpe_bank)))
+$(eval $(call stamp,views_cpe_timing,$(VIEW_DB_cpe) $(VIEWS_CPE)/cpe_slow.spef $(VIEWS_BANK)/cpe_bank_slow.spef constraints/cpe_func.sdc flow/views/timing.tcl flow/views/calibrate.tcl scripts/check_views.tcl $$(VIEW_ALL_LIBS_cpe)))
+$(STAMPS)/views_cpe_bank_timing.sha: $(VIEWS_BANK)/cpe_bank.lef
+$(STAMPS)/views_cpe_timing.sha: $(VIEWS_CPE)/cpe.lef $(VIEWS_BANK)/cpe_bank.lef
+
+$(call VIEW_MODELS,cpe_bank) &: $(STAMPS)/views_cpe_bank_timing.sha
 	$(call view_timing,cpe_bank,slow)
 	$(call view_timing,cpe_bank,typical)
 	$(call view_timing,cpe_bank,fast)
 
-$(VIEWS_CPE)/cpe_slow.lib $(VIEWS_CPE)/cpe_typical.lib $(VIEWS_CPE)/cpe_fast.lib &: $(STAMPS)/views_cpe_timing.sha
+$(call VIEW_MODELS,cpe) &: $(STAMPS)/views_cpe_timing.sha
 	$(call view_timing,cpe,slow)
 	$(call view_timing,cpe,typical)
 	$(call view_timing,cpe,fast)
@@ -108,7 +119,7 @@ $(VIEWS_CPE)/cpe_func.sdc $(VIEWS_CPE)/cpe_shift.sdc &: $(STAMPS)/views_cpe_cons
 	$(call view_constraints,cpe,func)
 	$(call view_constraints,cpe,shift)
 
-views: $(foreach level,cpe_bank cpe,$(addprefix $(VIEWS)/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc))
+views: $(foreach level,cpe_bank cpe,$(addprefix $(VIEWS)/$(level)/$(level),.lef _func.sdc _shift.sdc) $(call VIEW_MODELS,$(level)))
 
 # ABSTRACTS AGAINST FLAT TIMING
 views-check: views

@@ -60,9 +60,9 @@ else
 fi
 
 # TIMING ABSTRACT
-# The partition's slow abstract is written from the placed database by the views' own script, with
-# placement parasitics, and must agree with flat timing on the evt_e_tag feedthroughs. The edit
-# then lengthens those arcs by 100 ps, which the check must report.
+# The partition's slow abstract is written and calibrated from the placed database by the views'
+# own scripts, with placement parasitics, and must agree with flat timing on the evt_e_tag
+# feedthroughs. The edit then lengthens those arcs by 100 ps, which the check must report.
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 views=$out/views/cpe_bank
 mkdir -p "$views"
@@ -70,9 +70,12 @@ libs=$(make -s --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD
   print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')
 VIEW_LIBS="$libs" CASE_DB=$database CASE_VIEWS=$views FLOW_HOME=$flow_home \
   openroad -no_init -no_splash -exit -threads 3 tests/cases/views_placed.tcl > "$out/views_placed.log" 2>&1
-VIEW_LIBS="$libs" VIEW_DESIGN=cpe_bank VIEW_CORNER=slow VIEW_DIR=$views VIEW_WORK=$out VIEW_DB=$database \
+mkdir -p "$out/views_raw"
+VIEW_LIBS="$libs" VIEW_DESIGN=cpe_bank VIEW_CORNER=slow VIEW_DIR=$out/views_raw VIEW_WORK=$out VIEW_DB=$database \
   VIEW_SPEF=$views/cpe_bank_slow.spef VIEW_SDC=constraints/cpe_bank_func.sdc \
   openroad -no_init -no_splash -exit -threads 3 flow/views/timing.tcl > "$out/views_model.log" 2>&1
+FLOW_HOME=$flow_home VIEW_DESIGN=cpe_bank VIEW_CORNER=slow VIEW_RAW=$out/views_raw VIEW_DIR=$views VIEW_WORK=$out \
+  VIEW_VIEWS=$out/views sta -no_init -exit flow/views/calibrate.tcl >> "$out/views_model.log" 2>&1
 if [ ! -s "$views/cpe_bank_slow.lib" ]; then
   echo "case views_feedthrough_delay: no abstract written from $database (see $out/views_model.log)"
   failed=1
@@ -81,6 +84,7 @@ else
     sta -no_init -exit scripts/check_views.tcl > "$out/views_clean.log" 2>&1
   mkdir -p "$out/views_bad"
   sed -f tests/cases/views_feedthrough_delay.sed "$views/cpe_bank_slow.lib" > "$out/views_bad/cpe_bank_slow.lib"
+  cp "$views/cpe_bank_slow_min.lib" "$out/views_bad/"
   if ! grep -q "VIEWS cpe_bank slow" "$out/views_clean.log"; then
     echo "case views_feedthrough_delay: the check did not run on the clean abstract (see $out/views_clean.log)"
     failed=1
