@@ -13,11 +13,10 @@ and a bump map on M9, and reaches every signal pin from outside the
 outline.
 
 Unless a figure names another run, the layout figures below come from the
-final databases and sign-off outputs of the ``make signoff`` run of bd9ec3b
-(run record *make signoff from a clean checkout*, fourth run). In that run
-the partition missed setup on two feedthroughs by 0.49 ps and its supply
-check, and the top missed the slew limit at four pins; the README lists what
-is open.
+final databases and sign-off outputs of the ``make signoff`` run of a1b6435
+(run record *make signoff from a clean checkout*, fifth run). In that run
+the partition passed sign-off, and the top missed the slew limit at one pin.
+The README lists what is open.
 
 Placement and pins
 ==================
@@ -95,7 +94,7 @@ outputs of each interface, midway between early and late arrival, from
 "All links" is rx, db, qh, cq, cr and the register port together, and
 "every sink" is every flop and SRAM clock pin of the flat design.
 
-.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of bd9ec3b
+.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of a1b6435
    :header-rows: 1
 
    * - Interface
@@ -112,79 +111,79 @@ outputs of each interface, midway between early and late arrival, from
    * - rx
      - ``clk``
      - 51
-     - 525.1
-     - 531.8
-     - 529.1
-     - 6.6
-     - 354.8
-     - 361.5
-     - 358.8
-     - 6.7
+     - 528.7
+     - 534.8
+     - 532.4
+     - 6.1
+     - 357.7
+     - 363.9
+     - 361.4
+     - 6.2
    * - db
      - ``clk``
      - 51
-     - 524.9
-     - 531.6
-     - 527.9
-     - 6.7
-     - 354.6
-     - 361.3
-     - 357.5
-     - 6.7
+     - 528.2
+     - 534.6
+     - 531.4
+     - 6.3
+     - 357.2
+     - 363.6
+     - 360.3
+     - 6.4
    * - qh
      - ``clk``
      - 50
-     - 518.2
-     - 529.5
-     - 524.0
+     - 518.5
+     - 529.7
+     - 524.3
      - 11.2
-     - 322.5
-     - 331.8
-     - 327.5
+     - 322.7
+     - 332.0
+     - 327.7
      - 9.3
    * - cq
      - ``clk``
      - 64
-     - 520.1
-     - 528.8
-     - 527.0
-     - 8.8
-     - 352.2
-     - 358.5
-     - 356.9
-     - 6.4
+     - 522.3
+     - 532.9
+     - 530.6
+     - 10.5
+     - 353.7
+     - 361.9
+     - 359.8
+     - 8.2
    * - cr
      - ``clk``
      - 37
-     - 523.2
-     - 528.4
-     - 527.6
-     - 5.2
-     - 353.6
-     - 358.3
-     - 357.5
-     - 4.7
+     - 528.1
+     - 532.1
+     - 531.4
+     - 4.0
+     - 357.0
+     - 361.3
+     - 360.5
+     - 4.3
    * - register port
      - ``reg_clk``
      - 54
      - 143.7
-     - 147.1
-     - 145.3
+     - 147.2
+     - 145.4
      - 3.4
      - 83.5
      - 90.6
-     - 87.5
+     - 87.6
      - 7.1
    * - ``rst_n`` synchronizer
      - ``clk``
      - 2
-     - 527.9
-     - 527.9
-     - 527.9
+     - 530.9
+     - 530.9
+     - 530.9
      - 0.0
-     - 357.3
-     - 357.4
-     - 357.4
+     - 359.7
+     - 359.7
+     - 359.7
      - 0.0
    * - ``reg_rst_n`` synchronizer
      - ``reg_clk``
@@ -201,75 +200,76 @@ outputs of each interface, midway between early and late arrival, from
      - ``reg_clk``
      - 2
      - 146.4
-     - 146.4
-     - 146.4
-     - 0.0
-     - 90.1
+     - 146.8
+     - 146.6
+     - 0.4
      - 90.2
-     - 90.1
-     - 0.1
+     - 90.4
+     - 90.3
+     - 0.3
    * - scan chain ends
      - ``clk``
      - 18
-     - 511.4
-     - 563.2
-     - 537.9
-     - 51.8
-     - 331.1
-     - 366.6
-     - 347.8
-     - 35.5
+     - 513.9
+     - 563.7
+     - 538.8
+     - 49.7
+     - 331.8
+     - 367.0
+     - 348.5
+     - 35.2
    * - all links
      - ``clk``
      - 253
-     - 518.2
-     - 531.8
-     - 527.1
-     - 13.6
-     - 322.5
-     - 361.5
-     - 351.7
-     - 39.0
+     - 518.5
+     - 534.8
+     - 530.0
+     - 16.3
+     - 322.7
+     - 363.9
+     - 354.0
+     - 41.1
    * - all links
      - ``reg_clk``
      - 54
      - 143.7
-     - 147.1
-     - 145.3
-     - 3.4
-     - 83.5
-     - 90.6
-     - 87.5
-     - 7.1
-   * - every sink
-     - ``clk``
-     - 28996
-     - 475.5
-     - 570.2
-     - 530.1
-     - 94.7
-     - 317.3
-     - 379.5
-     - 345.6
-     - 62.2
-   * - every sink
-     - ``reg_clk``
-     - 59
-     - 143.7
-     - 147.1
-     - 145.3
+     - 147.2
+     - 145.4
      - 3.4
      - 83.5
      - 90.6
      - 87.6
      - 7.1
+   * - every sink
+     - ``clk``
+     - 28996
+     - 478.2
+     - 570.5
+     - 531.2
+     - 92.2
+     - 317.4
+     - 379.7
+     - 346.5
+     - 62.2
+   * - every sink
+     - ``reg_clk``
+     - 59
+     - 143.7
+     - 147.2
+     - 145.3
+     - 3.4
+     - 83.5
+     - 90.6
+     - 87.7
+     - 7.1
 
-The west and south links agree within 3 ps at SS and 2 ps at FF. On average
-the qh registers see the clock 5 ps earlier than the rx registers at SS and
-31 ps earlier at FF, so the scheduler's side of the qh link should be
+The west and south links agree within 2 ps at both corners. On average the
+qh registers see the clock 8 ps earlier than the rx registers at SS and
+34 ps earlier at FF, so the scheduler's side of the qh link should be
 balanced to the qh row and not to the west links. In the same run the
 sign-off command held every port register to within 5% of the period of the
-top's mean clock arrival, with a worst port skew of 35.2 ps.
+top's mean clock arrival, with a worst port skew of 32.6 ps in the
+functional mode.
 
 Register port
 =============
@@ -373,6 +373,10 @@ two levels' worst figures.
        net (fixed in 42100dc); 0.70% in the trial build of the crossing ECO
      - 1.58%
      - 2.28% with the trial's partition figure
+   * - make signoff of a1b6435, partitions at 28.04 mW
+     - VDD 0.65%, VSS 0.70%
+     - VDD 1.55%, VSS 1.58%
+     - VDD 2.20%, VSS 2.28%
 
 Routing layers
 ==============
@@ -403,7 +407,10 @@ databases into ``build/views/cpe/`` and ``build/views/cpe_bank/``.
    * - ``cpe.lef``
      - Abstract for floorplanning, placement and routing
    * - ``cpe_slow.lib``, ``cpe_typical.lib``, ``cpe_fast.lib``
-     - Timing abstracts at SS, TT and FF, for planning only (see below)
+     - Timing abstracts at SS, TT and FF for setup, read as the maximum
+       library (see below)
+   * - ``cpe_slow_min.lib``, ``cpe_typical_min.lib``, ``cpe_fast_min.lib``
+     - The same for hold, read as the minimum library
    * - ``cpe.v``
      - Netlist without fill, tap and decap cells, for timing and simulation
    * - ``cpe_physical.v``
@@ -415,17 +422,17 @@ databases into ``build/views/cpe/`` and ``build/views/cpe_bank/``.
      - Constraints of each mode, with each port budget naming its reference
        register
 
-The Liberty abstracts do not yet agree with flat timing. On the views of the
-bd9ec3b build, as on the e2b8eb1 build, ``scripts/check_views.tcl`` found 1,360 port checks of the
-top more than 5 ps off at each of SS and FF, and 442 (SS) and 308 (FF) of the
-partition. ``write_timing_model`` ignores the derates, keeps one table for
-each output arc and reads the reset budgets as setup arcs, so the abstracts
-are optimistic for hold: in the bd9ec3b build the top's sign-off, on the
-abstracts, read +8.8 ps of hold at FF, and flat timing +0.5 ps (a head lane
-flop of ``u_bank1`` to ``u_issue.lane_word[86]``). Chip timing is therefore signed off flat, with
-``cpe.v`` and ``cpe_bank.v`` linked together and the partition's SPEF read
-once under each ``u_bank0`` to ``u_bank7``, as ``scripts/flat_timing.tcl``
-does for the engine alone.
+The Liberty abstracts are calibrated to the derated flat timing of their
+level at every port (``flow/views/calibrate.tcl``), because
+``write_timing_model`` ignores the derates and keeps one table an arc. Read
+``NAME_CORNER.lib`` as the maximum library and ``NAME_CORNER_min.lib`` as the
+minimum one (``read_liberty -max`` and ``-min``), under the SDC's drivers and
+with output loads near 5 fF. On the views of the a1b6435 build,
+``scripts/check_views.tcl`` found every port of both levels within 0.7 ps of
+flat timing at SS and FF, at the SDC's load and at 2 and 10 fF. Chip timing
+may also be run flat, with ``cpe.v`` and ``cpe_bank.v`` linked together and
+the partition's SPEF read once under each ``u_bank0`` to ``u_bank7``, as
+``scripts/flat_timing.tcl`` does for the engine alone.
 
 Resets
 ======
@@ -467,7 +474,7 @@ Every flop except the four synchronizer flops is a scan flop. The chains
 shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
 100 MHz. ``scan_en`` also opens every clock gate. Scan ports are timed to
 3 ns in shift mode. The counts below come from the Verilator shift
-simulation (``scripts/scan_shift.sh``) on the final databases of the bd9ec3b
+simulation (``scripts/scan_shift.sh``) on the final databases of the a1b6435
 run, which passed 5,378 bits through each of the ten chains.
 
 .. list-table::

@@ -330,6 +330,29 @@ standard-cell area without fill, taps or macros.
      - 0
      - not run
      - not read
+   * - `make-signoff`_ (fifth run)
+     - cpe_bank
+     - a1b6435
+     - make signoff, clean
+     - +1.5 (feedthroughs)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,402
+   * - `make-signoff`_ (fifth run)
+     - cpe
+     - a1b6435
+     - make signoff, clean
+     - +6.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,285
+
+The hand-off timing models have a record of their own,
+`views-calibration`_, since that run builds no layout.
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
@@ -348,3 +371,4 @@ standard-cell area without fill, taps or macros.
 .. _route-repair: route-repair.rst
 .. _threshold-swap: threshold-swap.rst
 .. _feedthrough-pins: feedthrough-pins.rst
+.. _views-calibration: views-calibration.rst

@@ -355,3 +355,75 @@ sign-off on the partition's abstracts read +8.8 ps. The supply miss is
 fixed in 42100dc, and the partition's feedthroughs met in a trial build of
 the crossing ECO (``runs/feedthrough-pins.rst``). Neither has been through a
 clean run.
+
+Fifth run (a1b6435)
+===================
+
+The same command on a fresh clone of a1b6435 with an empty ``build/`` took
+3 h 29 min: the partition 88 min, the top 81 min and the sign-off steps
+40 min. It carried the supply-pin fix (42100dc), the crossing ECO (8d5c433,
+4d7bf40) and the top's threshold swap in ps (7b88950) for the first time in
+a clean run. It ended with "signoff: 10 passed, 1 failed".
+
+The partition's crossing ECO repeated the trial build exactly::
+
+    CROSSING ECO before: worst crossing -0.5 ps, 2 of 566 below 0, setup -0.5 ps, hold 9.1 ps
+    CROSSING ECO after: worst crossing 1.5 ps, 0 of 566 below 0, setup 1.5 ps, hold 9.3 ps
+
+and the partition passed every check::
+
+    SIGNOFF PASS cpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top failed on one pin::
+
+    fail slew/func/SS: 1 pins over; worst place4895/A 0.3411 ns (at most 0.32)
+    SIGNOFF FAIL cpe (not signed off): 28 passed; failed: electrical; ...
+
+The threshold swap logged ``2 drivers swapped to SLVT for slew, 0 kept for
+hold, 1 pins over the slew limit``. The pin left over is the load of
+``net4895``, a two-pin net of the qh bus whose driver ``place4896`` is a
+BUFx3 that is SLVT already, so a swap cannot help. It needs a larger driver
+or a repeater, and the routed database takes either only with an ECO. The
+bd9ec3b build missed on another net of the same bus (``net4886``). The
+level check of the top passed, since the partition passed on the same GDS.
+
+Flat timing, the reset simulation, both scan shifts, the floorplan check and
+``check_top`` passed. ``scripts/port_clock.tcl`` passed and
+``scripts/port_budgets.tcl`` wrote ``doc/budgets.rst`` by hand afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bd9ec3b, fourth run
+     - a1b6435, fifth run
+   * - Partition verdict
+     - FAIL (25 passed)
+     - PASS (28 passed)
+   * - Partition output setup, SS
+     - -0.49 ps, 2 of 634
+     - +1.5 ps
+   * - Partition hold, FF
+     - +9.1 ps
+     - +9.3 ps
+   * - Partition grid, IR drop
+     - fail, not computed
+     - pass, 0.70%
+   * - Top verdict
+     - FAIL (27 passed)
+     - FAIL (28 passed; electrical)
+   * - Top setup, SS / hold, FF
+     - +4.9 ps / +8.8 ps
+     - +6.5 ps / +9.2 ps
+   * - Top slew, SS
+     - 328.6 ps at 4 pins
+     - 341.1 ps at 1 pin
+   * - Top IR drop
+     - 1.58%
+     - 1.58%
+   * - Flat timing, setup SS / hold FF
+     - +4.9 ps / +0.5 ps
+     - +6.5 ps / +2.3 ps
+   * - SLVT share, top
+     - 1.1%
+     - 1.1%

@@ -13,49 +13,23 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 
 ## State
 
-The design is **not signed off**. In the last clean build both levels are
-SIGNOFF FAIL. The partition missed output setup on 2 of its 566
-feedthroughs (-0.49 ps), and its grid and IR checks failed because the
-supply pins of the crossing buffers were left on no net. The top missed the
-slew limit at 4 pins (328.6 ps against 320 ps), and its level check waits
-for the partition. Every other check passed at both levels. The RTL is frozen at
-66788d1 (see the plan, section RTL freeze).
+The design is **not signed off**. In the last clean build the partition
+`cpe_bank` is **SIGNOFF PASS**, and the top `cpe` is SIGNOFF FAIL on one
+check: one pin is over the slew limit (`place4895/A`, 341.1 ps at SS against
+320 ps). Every other check of the top passed, its level check included, and
+flat timing and every own script run by `make signoff` passed. The RTL is
+frozen at 66788d1 (see the plan, section RTL freeze).
 
 The figures below come from one `make signoff NUM_CORES=11` on a fresh clone
-of bd9ec3b with an empty `build/` (`runs/make-signoff.rst`, fourth run),
-which ended with "signoff: 9 passed, 2 failed" (the sign-off runs of both levels). `scripts/check_views.tcl`
-(both levels), `scripts/port_budgets.tcl` and `scripts/port_clock.tcl` were
-then run by hand on the same build folder. The sign-off command `signoff` is
-the project's sign-off, and only SIGNOFF PASS counts as signed off.
-
-Later commits change the flow, and no clean `make signoff` has run on them
-yet:
-
-* 42100dc ties the supply pins of the crossing buffers before they are made
-  dont_touch.
-* 8d5c433 and 4d7bf40 add a crossing ECO to the partition after the route
-  repair. It routes again each crossing within 2 ps of its budget, together
-  with the nets on its track.
-* 7b88950 makes the top's threshold swap read slack in ps, the libraries'
-  unit. Its 5 ps setup margin and 10 ps hold guard had been about zero. The
-  swap now also gives the driver of each pin over the slew limit its SLVT
-  twin.
-
-The trial builds behind these commits (`runs/feedthrough-pins.rst`,
-`runs/threshold-swap.rst`) started from the clean build's databases:
-
-* Partition, with the crossing ECO and the supply pins tied by hand as
-  42100dc does: every crossing met (worst +1.5 ps), hold +9.3 ps, IR drop
-  0.70%. `signoff` passed every check except the pending row for the
-  feedthroughs, under which nothing failed any more; that row has since
-  been removed.
-* Top, with the swap run again on the clean build's swapped database:
-  setup +11.6 ps, hold +8.8 ps, and no pin over the slew limit. This
-  was measured with `signoff --only timing` and flat timing, and the
-  top's slew rows were removed.
-
-The top has not been built on the partition's trial build, and neither
-trial is a clean run.
+of a1b6435 with an empty `build/` (`runs/make-signoff.rst`, fifth run), which
+ended with "signoff: 10 passed, 1 failed" (the top's sign-off run). It took
+3 h 29 min. `scripts/port_budgets.tcl`, `scripts/port_clock.tcl`,
+`scripts/pin_order.tcl` and `scripts/layout_image.tcl` were then run by hand
+on the same build folder. The hand-off views were written again on that
+build by `make views views-check` at 4ea31a3, which adds the calibration of
+the timing models and changes no layout stage (see below). The sign-off
+command `signoff` is the project's sign-off, and only SIGNOFF PASS counts as
+signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,56 +37,59 @@ trial is a clean run.
 | Idle latency, west pins to cq | 17 cycles | 13, every bank | `signoff cpe`, bench latency |
 | Idle latency, qh pins to cq | 20 cycles | 14, every bank | `signoff cpe`, bench latency |
 | Coverage, top / partition | 90% lines and branches | 99.8%, 99.3% / 100%, 100% | `signoff` |
-| Mutants, top / partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 / 28 of 30, 18 of 20 (own bench alone 27 of 30, 18 of 20) | `signoff` |
+| Mutants, top / partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 / 27 of 30, 18 of 20, each by its own bench alone | `signoff` |
 | Partition cells | 22,000 planned | 23,251 synthesized, 23,504 placed | `signoff cpe_bank` |
-| Top cells | 18,000 planned | 32,140 synthesized, 35,544 placed; 191,324 logic cells over both levels | `signoff cpe` |
+| Top cells | 18,000 planned | 32,140 synthesized, 35,045 in the final database | `signoff cpe`, `scripts/check_top.tcl` |
 | Partition outline | 7,930 to 8,090 um2 | 8,008.9 um2 (83.322 x 96.120 um) | `signoff cpe_bank` |
 | Strip | at most 94,500 um2, channels at most 12 um | 92,238.9 um2 (854.064 x 108.0 um), channels 10.42 um | `signoff cpe`, `scripts/check_top.tcl` |
-| SLVT share | at most 25% | partition 4.1% (956 of 23,504), top 1.1% (390 of 35,046) | final databases, `scripts/check_top.tcl` |
-| Partition setup, SS | 0 ps | **-0.49 ps on 2 of 634 outputs, both feedthroughs (fail)**; all else met | `signoff cpe_bank` |
-| Partition hold, FF | 0 ps | +9.1 ps | `signoff cpe_bank` |
-| Partition clock slew, TT | 60 ps | 24.5 ps | `signoff cpe_bank` |
-| Partition grid and IR drop | every supply pin on its net; 1.0% | **1,132 supply pins of the crossing buffers on no net, so IR drop could not be computed (fail)** | `signoff cpe_bank` |
-| Top setup, SS | 0 ps | +4.9 ps | `signoff cpe` |
-| Top hold and removal, both modes | 0 ps | +8.8 ps at FF | `signoff cpe` |
-| Top slew | 320 ps | **328.6 ps at the 4 loads of one net at SS (fail)** | `signoff cpe` |
-| Top port buffers, clocks, port skew | limits | met (clock slew 20.9 ps, port skew 35.2 ps) | `signoff cpe` |
-| Top IR drop at the bump map | 2.0% | 1.58% at 238.9 mW | `signoff cpe` |
+| SLVT share | at most 25% | partition 4.1% (956 of 23,504), top 1.1% (373 of 35,045) | final netlists, `scripts/check_top.tcl` |
+| Partition setup, SS | 0 ps | +4.3 ps inside, +1.5 ps at the outputs (every feedthrough met) | `signoff cpe_bank` |
+| Partition hold, FF | 0 ps | +9.3 ps | `signoff cpe_bank` |
+| Partition clock slew, TT, and port skew | 60 ps, 55.95 ps | 24.5 ps, 14.7 ps | `signoff cpe_bank` |
+| Partition IR drop | 1.0% | 0.65% VDD, 0.70% VSS | `signoff cpe_bank` |
+| Top setup, SS | 0 ps | +6.5 ps | `signoff cpe` |
+| Top hold and removal, both modes | 0 ps | +9.2 ps at FF | `signoff cpe` |
+| Top slew | 320 ps | **341.1 ps at SS at one pin, `place4895/A` (fail)** | `signoff cpe` |
+| Top clock slew, TT, and port skew | 60 ps, 55.95 ps | 20.0 ps, 32.6 ps (FF) | `signoff cpe` |
+| Top IR drop at the bump map | 2.0% | 1.55% VDD, 1.58% VSS at 238.9 mW | `signoff cpe` |
 | DRC, LVS, routing | clean | clean at both levels | `signoff` |
-| Flat timing | 0 ps | met in both modes: setup +4.9 ps at SS, hold +0.5 ps in both modes at FF | `scripts/flat_timing.tcl` |
+| Flat timing | 0 ps | met in both modes: setup +6.5 ps at SS, hold +2.3 ps at FF | `scripts/flat_timing.tcl` |
+| Port clock, flat | reported | clk 478 to 571 ps at SS over every sink | `scripts/port_clock.tcl` |
 | Scan chains | every chain shifts | all ten top chains (5,378 bits each) and the partition pass | `scripts/scan_shift.sh` (Verilator) |
 | Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
-| Liberty abstracts against flat timing | within 5 ps | **off at 442 (SS) and 308 (FF) partition ports, 1,360 top port checks a corner (open)** | `scripts/check_views.tcl` |
-| Sign-off verdict | SIGNOFF PASS | partition FAIL (25 passed; grid, IR, slack), top FAIL (27 passed; electrical, levels) | `signoff` |
+| Liberty abstracts against flat timing | within 5 ps | every port of both levels within 0.7 ps at SS and FF, at 2, 5 and 10 fF (views of this build at 4ea31a3) | `make views-check` |
+| Sign-off verdict | SIGNOFF PASS | **partition PASS (28 passed), top FAIL (28 passed; electrical)** | `signoff` |
 
-Closed: function, coverage and mutants at both levels (also with the
-partition's own bench alone, as a release counts them), the top's timing,
-DRC, LVS, routing and power, flat timing and the own checks.
-The hand-off views (`make views`), the pin orders (`doc/pins_cpe.rst`,
-`doc/pins_cpe_bank.rst`), the port budgets with their measured slack
-(`doc/budgets.rst`) and the integration notes (`doc/integration.rst`) are
-from this build. Release 1.0 is not made, because neither level is PASS.
+Closed: the partition, and at the top function, coverage, mutants, timing,
+clocks, IR drop, DRC, LVS, routing, the level check and the goals. Flat
+timing and the own checks pass. The hand-off views (`make views`), the pin
+orders (`doc/pins_cpe.rst`, `doc/pins_cpe_bank.rst`), the port budgets with
+their measured slack (`doc/budgets.rst`) and the integration notes
+(`doc/integration.rst`) are from this build. Release 1.0 is not made,
+because the top is not PASS, and `signoff run --release` was not run.
 
-Open, as listed in `signoff/pending`, or failing in the clean build
-without a row:
+Open, as listed in `signoff/pending`:
 
-* The partition's feedthroughs: -0.49 ps on 2 crossings in the clean build.
-  The crossing ECO met them in a trial build, and a clean run of it is
-  still to come. There is no pending row for it, so a miss in the next
-  clean run will fail the partition.
-* The partition's grid and IR checks: the fix (42100dc) has run only in the
-  trial build, where both passed.
-* The top's slew: 328.6 ps against 320 ps at the four loads of `net4886`
-  in the clean build. Its fix (7b88950) has run only in the trial build.
-* `cpe:levels`: the top passes its level check only when the partition is
-  PASS. The pending row was removed along with the partition's, so the top
-  fails the check until the partition passes.
-* `views_abstracts`: the Liberty abstracts that `write_timing_model`
-  writes ignore the derates, keep one table an output arc and read the reset
-  budgets as setup arcs. They are optimistic for hold: flat hold in this
-  build is +0.5 ps at FF against the top's +8.8 ps on the abstracts. The
-  integration notes therefore ask for flat timing with the netlists and
-  SPEF.
+* `cpe:electrical:slew/*`: one pin over the slew limit at the top. The net
+  `net4895` runs from `place4896` (BUFx3, already SLVT) to `place4895` on
+  the qh bus. The threshold swap gave 2 drivers their SLVT twin and left
+  this pin (FLW-0941), since it needs a larger driver or a repeater, which
+  the routed database takes only with an ECO. The clean build of bd9ec3b
+  had the same kind of miss on another net of that bus (`net4886`).
+
+The timing models were calibrated after the clean run (4ea31a3).
+`write_timing_model` ignores the derates, keeps one table an arc and takes
+no slew at the clock port, so on the views of the bd9ec3b build
+`scripts/check_views.tcl` found 442 (SS) and 308 (FF) partition port checks
+and 1,360 top port checks a corner more than 5 ps off flat timing.
+`flow/views/calibrate.tcl` now shifts each port's arcs to the derated flat
+slack at the SDC's load and at 20 fF, and writes a maximum and a minimum
+library for each corner. The check runs with the SDC's drivers at the SDC's
+load and at 2 and 10 fF, and both levels passed it on this build
+(`runs/views-calibration.rst`). The top's build and sign-off still read the
+partition's own abstracts (`flow/cpe_bank/views.tcl`), which are not
+calibrated: the top's sign-off reads +9.2 ps of hold at FF where flat
+timing reads +2.3 ps.
 
 The layout pictures here and in the plan are of this build
 (`scripts/layout_image.tcl`).
