@@ -66,6 +66,8 @@ export ENABLE_DPO = 0
 # On the routed top, a 110-pin net that repair had left on one BUFx6f reached 400 ps against the
 # 320 ps slew limit, so repair aims 20% below the limit.
 export SLEW_MARGIN = 20
+# No repeater span is longer than this (um): see flow/cpe/resize.tcl.
+export CPE_MAX_WIRE_LENGTH = 100
 
 # CLOCK TREE
 # The trunk is built by script and CTS builds only the leaf trees. Timing is repaired after the
@@ -88,6 +90,8 @@ export SWAP_HOLD_GUARD = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Long nets in the north channel are moved off M2, as the bus plan routes them on M4 and M6.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

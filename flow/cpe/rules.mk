@@ -100,7 +100,7 @@ $(CPE_BUILD)/cts.odb: $(CPE_BUILD)/placed.odb $(STAMPS)/cpe_cts.sha
 	cp $(CPE_RESULTS)/4_cts.odb $@
 
 # GLOBAL ROUTE
-$(eval $(call stamp,cpe_grt,flow/cpe/config.mk))
+$(eval $(call stamp,cpe_grt,flow/cpe/config.mk flow/cpe/grt_layers.tcl))
 
 top-grt: $(CPE_BUILD)/grt.odb
 
