@@ -16,7 +16,10 @@ Unless a figure names another run, the layout figures below come from the
 final databases and sign-off outputs of the ``make signoff`` run of a1b6435
 (run record *make signoff from a clean checkout*, fifth run). In that run
 the partition passed sign-off, and the top missed the slew limit at one pin.
-The README lists what is open.
+The sixth run, of 685511d, rebuilt the same partition and a top with shorter
+repeater spans and the qh bus on M4 in the north channel. Its pin orders and
+port budgets are in this folder, and its other figures here are named as
+such. The README lists what is open.
 
 Placement and pins
 ==================
@@ -374,6 +377,10 @@ two levels' worst figures.
      - 1.58%
      - 2.28% with the trial's partition figure
    * - make signoff of a1b6435, partitions at 28.04 mW
+     - VDD 0.65%, VSS 0.70%
+     - VDD 1.55%, VSS 1.58%
+     - VDD 2.20%, VSS 2.28%
+   * - make signoff of 685511d, partitions at 28.04 mW
      - VDD 0.65%, VSS 0.70%
      - VDD 1.55%, VSS 1.58%
      - VDD 2.20%, VSS 2.28%

@@ -350,6 +350,36 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,285
+   * - `top-slew`_ (global-route trials)
+     - cpe
+     - a1b6435 tree, one setting changed each
+     - global route
+     - +0.0 to +1.0
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - not read
+   * - `make-signoff`_ (sixth run)
+     - cpe_bank
+     - 685511d
+     - make signoff, clean
+     - +1.5 (feedthroughs)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,402
+   * - `make-signoff`_ (sixth run)
+     - cpe
+     - 685511d
+     - make signoff, clean
+     - +6.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,314
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout.
@@ -372,3 +402,4 @@ The hand-off timing models have a record of their own,
 .. _threshold-swap: threshold-swap.rst
 .. _feedthrough-pins: feedthrough-pins.rst
 .. _views-calibration: views-calibration.rst
+.. _top-slew: top-slew.rst

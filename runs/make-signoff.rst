@@ -427,3 +427,70 @@ Flat timing, the reset simulation, both scan shifts, the floorplan check and
    * - SLVT share, top
      - 1.1%
      - 1.1%
+
+Sixth run (685511d)
+===================
+
+The same command on a fresh clone of 685511d with an empty ``build/`` took
+3 h 58 min. It carried the 100 um repeater spans and the north-channel M2
+derate of fc098db (``runs/top-slew.rst``) and an empty ``signoff/pending``.
+It ended with "signoff: 9 passed, 2 failed".
+
+The partition repeated the fifth run, its layout picture included, and
+passed every check::
+
+    SIGNOFF PASS cpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The qh chain pin of the fifth run is gone, and the top failed on the
+``test_mode`` net instead::
+
+    fail slew/func/SS: 2 pins over; worst _46687_/A 0.3285 ns (at most 0.32), test_mode 0.3273 ns (at most 0.32)
+    SIGNOFF FAIL cpe (not signed off): 28 passed; failed: electrical; ...
+
+The route repair already showed it (``ROUTE REPAIR repaired: ... slew
+violations 2``) and the threshold swap left it (``0 drivers swapped to SLVT
+for slew, 0 kept for hold, 2 pins over the slew limit``). The port drives
+820 um of wire to the eight partitions and one inverter with no buffer,
+because the flow's SDC holds ``test_mode`` at 0 and the resizer repairs no
+held net. On the fifth run's build the same inverter read 283.6 ps.
+
+Flat timing failed hold in functional mode at the fast corner::
+
+    FLAT func fast hold_wns_ps -0.9 tns_ps -2.8
+
+The five endpoints are port registers behind input ports
+(``cr_data[30]`` to ``u_return.port_data[30]``, and ``db_data`` into
+``u_db_ingress.port_data``). The top's own sign-off reads +7.8 ps of hold at
+FF, on another path. The cause was not read in this run. The reset
+simulation, both scan shifts, the floorplan check and ``check_top`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a1b6435, fifth run
+     - 685511d, sixth run
+   * - Partition verdict
+     - PASS (28 passed)
+     - PASS (28 passed)
+   * - Top verdict
+     - FAIL (28 passed; electrical)
+     - FAIL (28 passed; electrical)
+   * - Top slew, SS
+     - 341.1 ps at ``place4895/A``
+     - 328.5 ps at ``_46687_/A``, 327.3 ps at ``test_mode``
+   * - Top setup, SS / hold, FF
+     - +6.5 ps / +9.2 ps
+     - +6.7 ps / +7.8 ps
+   * - Top port skew, FF
+     - 32.6 ps
+     - 45.5 ps
+   * - Top IR drop
+     - 1.58%
+     - 1.58%
+   * - Top cells, SLVT
+     - 35,045, 373
+     - 35,284, 389
+   * - Flat timing, setup SS / hold FF (func, shift)
+     - +6.5 ps / +2.3 ps, +2.3 ps
+     - +6.7 ps / -0.9 ps, +0.1 ps

@@ -15,21 +15,22 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 
 The design is **not signed off**. In the last clean build the partition
 `cpe_bank` is **SIGNOFF PASS**, and the top `cpe` is SIGNOFF FAIL on one
-check: one pin is over the slew limit (`place4895/A`, 341.1 ps at SS against
-320 ps). Every other check of the top passed, its level check included, and
-flat timing and every own script run by `make signoff` passed. The RTL is
-frozen at 66788d1 (see the plan, section RTL freeze).
+check: the `test_mode` net is over the slew limit at SS (`_46687_/A`
+328.5 ps and the `test_mode` port 327.3 ps, against 320 ps). Every other
+check of the top passed, its level check included. Flat timing misses hold
+by 0.9 ps at FF in functional mode on five input-port registers, and every
+other own script run by `make signoff` passed. The RTL is frozen at 66788d1
+(see the plan, section RTL freeze).
 
 The figures below come from one `make signoff NUM_CORES=11` on a fresh clone
-of a1b6435 with an empty `build/` (`runs/make-signoff.rst`, fifth run), which
-ended with "signoff: 10 passed, 1 failed" (the top's sign-off run). It took
-3 h 29 min. `scripts/port_budgets.tcl`, `scripts/port_clock.tcl`,
-`scripts/pin_order.tcl` and `scripts/layout_image.tcl` were then run by hand
-on the same build folder. The hand-off views were written again on that
-build by `make views views-check` at 4ea31a3, which adds the calibration of
-the timing models and changes no layout stage (see below). The sign-off
-command `signoff` is the project's sign-off, and only SIGNOFF PASS counts as
-signed off.
+of 685511d with an empty `build/` (`runs/make-signoff.rst`, sixth run), which
+ended with "signoff: 9 passed, 2 failed" (the top's sign-off run and flat
+timing, functional mode, fast corner). It took 3 h 58 min. `scripts/port_budgets.tcl`,
+`scripts/port_clock.tcl`, `scripts/pin_order.tcl` and
+`scripts/layout_image.tcl` were then run by hand on the same build folder.
+The sign-off command `signoff` is the project's sign-off, and only SIGNOFF
+PASS counts as signed off. The commit after the run's records adds a fix for
+the `test_mode` slew (`flow/cpe/resize.tcl`) that no clean build has run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,57 +40,59 @@ signed off.
 | Coverage, top / partition | 90% lines and branches | 99.8%, 99.3% / 100%, 100% | `signoff` |
 | Mutants, top / partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 / 27 of 30, 18 of 20, each by its own bench alone | `signoff` |
 | Partition cells | 22,000 planned | 23,251 synthesized, 23,504 placed | `signoff cpe_bank` |
-| Top cells | 18,000 planned | 32,140 synthesized, 35,045 in the final database | `signoff cpe`, `scripts/check_top.tcl` |
+| Top cells | 18,000 planned | 32,140 synthesized, 35,284 in the final database | `signoff cpe`, `scripts/check_top.tcl` |
 | Partition outline | 7,930 to 8,090 um2 | 8,008.9 um2 (83.322 x 96.120 um) | `signoff cpe_bank` |
 | Strip | at most 94,500 um2, channels at most 12 um | 92,238.9 um2 (854.064 x 108.0 um), channels 10.42 um | `signoff cpe`, `scripts/check_top.tcl` |
-| SLVT share | at most 25% | partition 4.1% (956 of 23,504), top 1.1% (373 of 35,045) | final netlists, `scripts/check_top.tcl` |
+| SLVT share | at most 25% | partition 4.1% (956 of 23,504), top 1.1% (389 of 35,284) | final netlists, `scripts/check_top.tcl` |
 | Partition setup, SS | 0 ps | +4.3 ps inside, +1.5 ps at the outputs (every feedthrough met) | `signoff cpe_bank` |
 | Partition hold, FF | 0 ps | +9.3 ps | `signoff cpe_bank` |
 | Partition clock slew, TT, and port skew | 60 ps, 55.95 ps | 24.5 ps, 14.7 ps | `signoff cpe_bank` |
 | Partition IR drop | 1.0% | 0.65% VDD, 0.70% VSS | `signoff cpe_bank` |
-| Top setup, SS | 0 ps | +6.5 ps | `signoff cpe` |
-| Top hold and removal, both modes | 0 ps | +9.2 ps at FF | `signoff cpe` |
-| Top slew | 320 ps | **341.1 ps at SS at one pin, `place4895/A` (fail)** | `signoff cpe` |
-| Top clock slew, TT, and port skew | 60 ps, 55.95 ps | 20.0 ps, 32.6 ps (FF) | `signoff cpe` |
+| Top setup, SS | 0 ps | +6.7 ps | `signoff cpe` |
+| Top hold and removal, both modes | 0 ps | +7.8 ps at FF | `signoff cpe` |
+| Top slew | 320 ps | **328.5 ps at `_46687_/A` and 327.3 ps at the `test_mode` port, SS (fail)**; 284.7 ps at FF | `signoff cpe` |
+| Top clock slew, TT, and port skew | 60 ps, 55.95 ps | 22.1 ps, 45.5 ps (FF) | `signoff cpe` |
 | Top IR drop at the bump map | 2.0% | 1.55% VDD, 1.58% VSS at 238.9 mW | `signoff cpe` |
 | DRC, LVS, routing | clean | clean at both levels | `signoff` |
-| Flat timing | 0 ps | met in both modes: setup +6.5 ps at SS, hold +2.3 ps at FF | `scripts/flat_timing.tcl` |
-| Port clock, flat | reported | clk 478 to 571 ps at SS over every sink | `scripts/port_clock.tcl` |
+| Flat timing | 0 ps | setup +6.7 ps at SS; **hold -0.9 ps at FF in functional mode (fail)**, +0.1 ps in shift mode | `scripts/flat_timing.tcl` |
+| Port clock, flat | reported | see `doc/integration.rst` | `scripts/port_clock.tcl` |
 | Scan chains | every chain shifts | all ten top chains (5,378 bits each) and the partition pass | `scripts/scan_shift.sh` (Verilator) |
 | Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
-| Liberty abstracts against flat timing | within 5 ps | every port of both levels within 0.7 ps at SS and FF, at 2, 5 and 10 fF (views of this build at 4ea31a3) | `make views-check` |
+| Liberty abstracts against flat timing | within 5 ps | not run on this build; every port within 0.7 ps on the a1b6435 build (`runs/views-calibration.rst`) | `make views-check` |
 | Sign-off verdict | SIGNOFF PASS | **partition PASS (28 passed), top FAIL (28 passed; electrical)** | `signoff` |
 
 Closed: the partition, and at the top function, coverage, mutants, timing,
-clocks, IR drop, DRC, LVS, routing, the level check and the goals. Flat
-timing and the own checks pass. The hand-off views (`make views`), the pin
-orders (`doc/pins_cpe.rst`, `doc/pins_cpe_bank.rst`), the port budgets with
-their measured slack (`doc/budgets.rst`) and the integration notes
-(`doc/integration.rst`) are from this build. Release 1.0 is not made,
-because the top is not PASS, and `signoff run --release` was not run.
+clocks, IR drop, DRC, LVS, routing, the level check and the goals. The
+hand-off views (`make views`), the pin orders (`doc/pins_cpe.rst`,
+`doc/pins_cpe_bank.rst`) and the port budgets with their measured slack
+(`doc/budgets.rst`) are from this build. Release 1.0 is not made, because
+the top is not PASS, and `signoff run --release` was not run.
 
 Open, as listed in `signoff/pending`:
 
-* `cpe:electrical:slew/*`: one pin over the slew limit at the top. The net
-  `net4895` runs from `place4896` (BUFx3, already SLVT) to `place4895` on
-  the qh bus. The threshold swap gave 2 drivers their SLVT twin and left
-  this pin (FLW-0941), since it needs a larger driver or a repeater, which
-  the routed database takes only with an ECO. The clean build of bd9ec3b
-  had the same kind of miss on another net of that bus (`net4886`).
+* `cpe:electrical:slew/*`: the `test_mode` port drives its 820 um net to
+  the eight partitions and one inverter with no buffer. The flow's SDC holds
+  `test_mode` at 0, and the resizer repairs no held net, so no stage ever
+  buffered it. The build of a1b6435 read 283.6 ps at `_46687_/A`. After
+  the changes of fc098db its route changed and took it over the limit. The fix frees `test_mode` for the placement repair, as `scan_en`
+  already was. On a copy of this build's placement it put a BUFx6f after the
+  port, and the rest of that trial was not run.
+* `flat_timing`: hold at FF in functional mode is -0.9 ps (TNS -2.8 ps) on
+  five input-port registers (`cr_data[30]` to `u_return.port_data[30]`, and
+  `db_data` into `u_db_ingress.port_data`), where the top's own sign-off
+  reads +7.8 ps. The a1b6435 build read +2.3 ps. The cause was not read.
 
-The timing models were calibrated after the clean run (4ea31a3).
-`write_timing_model` ignores the derates, keeps one table an arc and takes
-no slew at the clock port, so on the views of the bd9ec3b build
-`scripts/check_views.tcl` found 442 (SS) and 308 (FF) partition port checks
-and 1,360 top port checks a corner more than 5 ps off flat timing.
-`flow/views/calibrate.tcl` now shifts each port's arcs to the derated flat
-slack at the SDC's load and at 20 fF, and writes a maximum and a minimum
-library for each corner. The check runs with the SDC's drivers at the SDC's
-load and at 2 and 10 fF, and both levels passed it on this build
-(`runs/views-calibration.rst`). The top's build and sign-off still read the
+The one pin of the a1b6435 build, `place4895/A` at 341.1 ps, is cleared
+(`runs/top-slew.rst`). It was a 140 um span of the qh repeater chain on M2
+beside two other bus bits. Repeater spans are now held to 100 um, and M2 is
+derated over the north channel, so the chain runs on M4 as the bus plan
+says. On a trial copy of this flow the pin read 47.3 ps after detailed routing,
+and sign-off of this build found no pin of the chain over the limit.
+
+The timing models are calibrated to flat timing (`flow/views/calibrate.tcl`,
+`runs/views-calibration.rst`). The top's build and sign-off still read the
 partition's own abstracts (`flow/cpe_bank/views.tcl`), which are not
-calibrated: the top's sign-off reads +9.2 ps of hold at FF where flat
-timing reads +2.3 ps.
+calibrated.
 
 The layout pictures here and in the plan are of this build
 (`scripts/layout_image.tcl`).
