@@ -1,7 +1,9 @@
-# Scan enable is held low by the flow's SDC, so the resizer would leave its 5,000 SE pins on
-# the port. It is freed for repair_design here, which builds its fanout tree. The next stage
-# reads the SDC again.
-unset_case_analysis [get_ports scan_en]
+# Scan enable and test mode are held by the flow's SDC, and the resizer repairs no net that is
+# held. Left on their ports were the 5,000 SE pins, and the 820 um test_mode net to the eight
+# partitions, which reached 328.9 ps of slew at SS after detailed routing in the clean run of
+# 685511d. Both are freed for repair_design here, which builds their fanout trees. The next
+# stage reads the SDC again.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # REPEATER SPACING
 # repair_design spaces repeaters by the average wire resistance of the platform's estimate,
