@@ -55,7 +55,7 @@ the `test_mode` slew (`flow/cpe/resize.tcl`) that no clean build has run yet.
 | Top IR drop at the bump map | 2.0% | 1.55% VDD, 1.58% VSS at 238.9 mW | `signoff cpe` |
 | DRC, LVS, routing | clean | clean at both levels | `signoff` |
 | Flat timing | 0 ps | setup +6.7 ps at SS; **hold -0.9 ps at FF in functional mode (fail)**, +0.1 ps in shift mode | `scripts/flat_timing.tcl` |
-| Port clock, flat | reported | see `doc/integration.rst` | `scripts/port_clock.tcl` |
+| Port clock, flat | reported | clk at the port registers 528.9 to 561.8 ps at SS, 331.8 to 385.8 ps at FF (qh earliest), 505 to 589 ps at SS over every sink | `scripts/port_clock.tcl` (by hand) |
 | Scan chains | every chain shifts | all ten top chains (5,378 bits each) and the partition pass | `scripts/scan_shift.sh` (Verilator) |
 | Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
 | Liberty abstracts against flat timing | within 5 ps | not run on this build; every port within 0.7 ps on the a1b6435 build (`runs/views-calibration.rst`) | `make views-check` |
@@ -80,7 +80,10 @@ Open, as listed in `signoff/pending`:
 * `flat_timing`: hold at FF in functional mode is -0.9 ps (TNS -2.8 ps) on
   five input-port registers (`cr_data[30]` to `u_return.port_data[30]`, and
   `db_data` into `u_db_ingress.port_data`), where the top's own sign-off
-  reads +7.8 ps. The a1b6435 build read +2.3 ps. The cause was not read.
+  reads +7.8 ps. The a1b6435 build read +2.3 ps. On `cr_data[30]` flat
+  timing counts the input delay from a clock arrival of 338.9 ps, and the
+  capturing register is clocked at 408.2 ps. The top's port skew at FF grew
+  from 32.6 to 45.5 ps in this build. It was not read further.
 
 The one pin of the a1b6435 build, `place4895/A` at 341.1 ps, is cleared
 (`runs/top-slew.rst`). It was a 140 um span of the qh repeater chain on M2
