@@ -26,8 +26,8 @@ The figures below come from one `make signoff NUM_CORES=11` on a fresh clone
 of 685511d with an empty `build/` (`runs/make-signoff.rst`, sixth run), which
 ended with "signoff: 9 passed, 2 failed" (the top's sign-off run and flat
 timing, functional mode, fast corner). It took 3 h 58 min. `scripts/port_budgets.tcl`,
-`scripts/port_clock.tcl`, `scripts/pin_order.tcl` and
-`scripts/layout_image.tcl` were then run by hand on the same build folder.
+`scripts/port_clock.tcl`, `scripts/pin_order.tcl`, `scripts/layout_image.tcl`
+and `make views-check` were then run by hand on the same build folder.
 The sign-off command `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off. The commit after the run's records adds a fix for
 the `test_mode` slew (`flow/cpe/resize.tcl`) that no clean build has run yet.
@@ -58,7 +58,7 @@ the `test_mode` slew (`flow/cpe/resize.tcl`) that no clean build has run yet.
 | Port clock, flat | reported | clk at the port registers 528.9 to 561.8 ps at SS, 331.8 to 385.8 ps at FF (qh earliest), 505 to 589 ps at SS over every sink | `scripts/port_clock.tcl` (by hand) |
 | Scan chains | every chain shifts | all ten top chains (5,378 bits each) and the partition pass | `scripts/scan_shift.sh` (Verilator) |
 | Four-state reset | no unknown control output | pass at both levels | `scripts/reset_sim.sh` |
-| Liberty abstracts against flat timing | within 5 ps | not run on this build; every port within 0.7 ps on the a1b6435 build (`runs/views-calibration.rst`) | `make views-check` |
+| Liberty abstracts against flat timing | within 5 ps | no port beyond 5 ps at either level, at SS and FF, at the SDC load and at 2 and 10 fF (1,207 partition and 365 top ports) | `make views-check` (by hand, same build) |
 | Sign-off verdict | SIGNOFF PASS | **partition PASS (28 passed), top FAIL (28 passed; electrical)** | `signoff` |
 
 Closed: the partition, and at the top function, coverage, mutants, timing,
