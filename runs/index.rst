@@ -382,7 +382,9 @@ standard-cell area without fill, taps or macros.
      - 5,314
 
 The hand-off timing models have a record of their own,
-`views-calibration`_, since that run builds no layout.
+`views-calibration`_, since that run builds no layout. So does the reference
+of flat timing's port budgets, `flat-reference`_, which re-timed the sixth
+run's databases.
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
@@ -403,3 +405,4 @@ The hand-off timing models have a record of their own,
 .. _feedthrough-pins: feedthrough-pins.rst
 .. _views-calibration: views-calibration.rst
 .. _top-slew: top-slew.rst
+.. _flat-reference: flat-reference.rst

@@ -461,7 +461,9 @@ Flat timing failed hold in functional mode at the fast corner::
 The five endpoints are port registers behind input ports
 (``cr_data[30]`` to ``u_return.port_data[30]``, and ``db_data`` into
 ``u_db_ingress.port_data``). The top's own sign-off reads +7.8 ps of hold at
-FF, on another path. The cause was not read in this run. The reset
+FF, on another path. The cause was read afterwards on the same databases:
+flat timing counted the input budgets from a reference of its own
+(``runs/flat-reference.rst``). The reset
 simulation, both scan shifts, the floorplan check and ``check_top`` passed.
 
 .. list-table::
