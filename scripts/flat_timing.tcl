@@ -39,52 +39,14 @@ foreach bank {0 1 2 3 4 5 6 7} {
 }
 
 # CONSTRAINTS
-# With the tree built, the port budgets count from the mean clock arrival at the registers. The
-# top's sign-off takes that mean over the top's own registers, since the partitions are macros
-# there, and the engine's ports are budgeted against it. This session also holds the eight
-# partitions' registers, which move the mean and the register nearest it: in the clean build of
-# 685511d the input budgets then counted from a clock 12.6 ps earlier at FF in functional mode.
-# The ports keep the top's reference here, the register that the top's sign-off chose at this
-# mode and corner, read from its effective SDC.
+# The ports keep the top's reference register for their budgets (scripts/top_reference.tcl).
+source $root/scripts/top_reference.tcl
 set ::clock_tree_built 1
-set effective [open [need $top_out/timing/$mode/$corner_code/effective.sdc]]
-set effective_text [read $effective]
-close $effective
-set sdc_text [read [set source [open [need $root/constraints/cpe_$mode.sdc]]]]
-close $source
-foreach clock {clk reg_clk} {
-  # A line such as: set_input_delay ... -clock [get_clocks {clk}] ... -reference_pin [get_pins {P}] ...
-  set pattern "-clock \\\[get_clocks \\{$clock\\}\\\] \[^\n\]*"
-  append pattern "-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]"
-  set pins [regexp -all -inline -- $pattern $effective_text]
-  set names {}
-  foreach {match name} $pins {
-    lappend names $name
-  }
-  set names [lsort -unique $names]
-  if {[llength $names] != 1} {
-    puts "FLAT ERROR the top's effective SDC names [llength $names] reference pins for $clock"
-    exit 2
-  }
-  set call "\[at_mean_arrival $clock\]"
-  if {[string first $call $sdc_text] < 0} {
-    puts "FLAT ERROR constraints/cpe_$mode.sdc has no $call"
-    exit 2
-  }
-  set reference "\[list -clock $clock -reference_pin \[get_pins {[lindex $names 0]}\]\]"
-  set sdc_text [string map [list $call $reference] $sdc_text]
-  puts "FLAT $mode $corner reference $clock [lindex $names 0]"
+set flat_sdc [file join [file dirname $top_out] flat-$mode-$corner cpe_$mode.sdc]
+foreach pair [top_reference_sdc FLAT $top_out $mode $corner_code $root/constraints/cpe_$mode.sdc $flat_sdc] {
+  puts "FLAT $mode $corner reference [join $pair { }]"
 }
-if {[string first "at_mean_arrival" $sdc_text] >= 0} {
-  puts "FLAT ERROR constraints/cpe_$mode.sdc has a mean arrival of another clock"
-  exit 2
-}
-set work [file join [file dirname $top_out] flat-$mode-$corner]
-file mkdir $work
-set flat_sdc [open $work/cpe_$mode.sdc w]
-puts $flat_sdc $sdc_text
-close $flat_sdc
-read_sdc $work/cpe_$mode.sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # REPORT

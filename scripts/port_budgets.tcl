@@ -89,7 +89,17 @@ if {[info exists ::env(BUDGET_SESSION)]} {
     read_spef [need $bank_out/parasitics/$corner.spef]
   }
   set ::clock_tree_built 1
-  read_sdc [need $root/constraints/${level}_func.sdc]
+  if {$level eq "cpe"} {
+    # The ports keep the top's reference register for their budgets (scripts/top_reference.tcl).
+    source $root/scripts/top_reference.tcl
+    set top_sdc $work/cpe_func_$corner.sdc
+    foreach pair [top_reference_sdc BUDGETS $top_out func $corner $root/constraints/cpe_func.sdc $top_sdc] {
+      puts "BUDGETS reference [join $pair { }]"
+    }
+    read_sdc $top_sdc
+  } else {
+    read_sdc [need $root/constraints/${level}_func.sdc]
+  }
   set_propagated_clock [all_clocks]
 
   # The partition's groups follow its SDC: lane 0 of the head and status buses is the bank's own.
@@ -233,7 +243,9 @@ lappend lines "Setup slack is the worst over the group's paths at SS, hold slack
   "the derates and uncertainties of the level's SDC. For an input group the measured figure is" \
   "the latest arrival that still meets (budget plus slack), for an output group the time the" \
   "worst output leaves (budget less slack), and for the feedthroughs the worst crossing. The" \
-  "endpoints column counts those below zero at SS, then at FF, of all timed endpoints." ""
+  "endpoints column counts those below zero at SS, then at FF, of all timed endpoints. The" \
+  "top's budgets count from the reference register that the top's sign-off chose at each" \
+  "corner, with the partitions' netlists and parasitics linked under it." ""
 foreach level $levels {
   set title [dict get $titles $level]
   lappend lines $title [string repeat "=" [string length $title]] ""
