@@ -13,13 +13,11 @@ and a bump map on M9, and reaches every signal pin from outside the
 outline.
 
 Unless a figure names another run, the layout figures below come from the
-final databases and sign-off outputs of the ``make signoff`` run of a1b6435
-(run record *make signoff from a clean checkout*, fifth run). In that run
-the partition passed sign-off, and the top missed the slew limit at one pin.
-The sixth run, of 685511d, rebuilt the same partition and a top with shorter
-repeater spans and the qh bus on M4 in the north channel. Its pin orders and
-port budgets are in this folder, and its other figures here are named as
-such. The README lists what is open.
+final databases and sign-off outputs of the ``make signoff`` run of c577842
+(run record *make signoff from a clean checkout*, seventh run), which is
+release 1.0. In that run both levels passed sign-off. The pin orders and
+port budgets in this folder are from the same build. The README lists what
+is closed and open.
 
 Placement and pins
 ==================
@@ -97,7 +95,7 @@ outputs of each interface, midway between early and late arrival, from
 "All links" is rx, db, qh, cq, cr and the register port together, and
 "every sink" is every flop and SRAM clock pin of the flat design.
 
-.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of a1b6435
+.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of c577842
    :header-rows: 1
 
    * - Interface
@@ -114,79 +112,79 @@ outputs of each interface, midway between early and late arrival, from
    * - rx
      - ``clk``
      - 51
-     - 528.7
-     - 534.8
-     - 532.4
-     - 6.1
-     - 357.7
-     - 363.9
-     - 361.4
-     - 6.2
+     - 546.3
+     - 552.8
+     - 550.1
+     - 6.5
+     - 372.2
+     - 378.6
+     - 375.9
+     - 6.4
    * - db
      - ``clk``
      - 51
-     - 528.2
-     - 534.6
-     - 531.4
-     - 6.3
-     - 357.2
-     - 363.6
-     - 360.3
-     - 6.4
+     - 545.8
+     - 552.2
+     - 548.9
+     - 6.5
+     - 371.6
+     - 378.0
+     - 374.7
+     - 6.5
    * - qh
      - ``clk``
      - 50
-     - 518.5
-     - 529.7
-     - 524.3
-     - 11.2
-     - 322.7
-     - 332.0
-     - 327.7
-     - 9.3
+     - 528.4
+     - 551.0
+     - 533.9
+     - 22.5
+     - 331.3
+     - 349.2
+     - 336.2
+     - 17.9
    * - cq
      - ``clk``
      - 64
-     - 522.3
-     - 532.9
-     - 530.6
-     - 10.5
-     - 353.7
-     - 361.9
-     - 359.8
-     - 8.2
+     - 539.7
+     - 552.7
+     - 548.6
+     - 13.0
+     - 368.2
+     - 378.4
+     - 374.4
+     - 10.3
    * - cr
      - ``clk``
      - 37
-     - 528.1
-     - 532.1
-     - 531.4
-     - 4.0
-     - 357.0
-     - 361.3
-     - 360.5
-     - 4.3
+     - 545.3
+     - 549.9
+     - 549.1
+     - 4.6
+     - 371.6
+     - 376.0
+     - 375.2
+     - 4.4
    * - register port
      - ``reg_clk``
      - 54
      - 143.7
-     - 147.2
-     - 145.4
-     - 3.4
+     - 146.9
+     - 145.3
+     - 3.2
      - 83.5
-     - 90.6
-     - 87.6
-     - 7.1
+     - 90.5
+     - 87.5
+     - 6.9
    * - ``rst_n`` synchronizer
      - ``clk``
      - 2
-     - 530.9
-     - 530.9
-     - 530.9
+     - 548.8
+     - 548.9
+     - 548.9
      - 0.0
-     - 359.7
-     - 359.7
-     - 359.7
+     - 374.5
+     - 374.5
+     - 374.5
      - 0.0
    * - ``reg_rst_n`` synchronizer
      - ``reg_clk``
@@ -207,71 +205,71 @@ outputs of each interface, midway between early and late arrival, from
      - 146.6
      - 0.4
      - 90.2
-     - 90.4
+     - 90.5
      - 90.3
      - 0.3
    * - scan chain ends
      - ``clk``
      - 18
-     - 513.9
-     - 563.7
-     - 538.8
-     - 49.7
-     - 331.8
-     - 367.0
-     - 348.5
-     - 35.2
+     - 531.7
+     - 563.0
+     - 549.9
+     - 31.3
+     - 342.1
+     - 370.8
+     - 357.2
+     - 28.7
    * - all links
      - ``clk``
      - 253
-     - 518.5
-     - 534.8
-     - 530.0
-     - 16.3
-     - 322.7
-     - 363.9
-     - 354.0
-     - 41.1
+     - 528.4
+     - 552.8
+     - 546.1
+     - 24.4
+     - 331.3
+     - 378.6
+     - 367.3
+     - 47.3
    * - all links
      - ``reg_clk``
      - 54
      - 143.7
-     - 147.2
-     - 145.4
-     - 3.4
+     - 146.9
+     - 145.3
+     - 3.2
      - 83.5
-     - 90.6
-     - 87.6
-     - 7.1
+     - 90.5
+     - 87.5
+     - 6.9
    * - every sink
      - ``clk``
      - 28996
-     - 478.2
-     - 570.5
-     - 531.2
-     - 92.2
-     - 317.4
+     - 495.8
+     - 569.8
+     - 542.7
+     - 74.0
+     - 329.3
      - 379.7
-     - 346.5
-     - 62.2
+     - 355.6
+     - 50.4
    * - every sink
      - ``reg_clk``
      - 59
      - 143.7
-     - 147.2
+     - 146.9
      - 145.3
-     - 3.4
+     - 3.2
      - 83.5
-     - 90.6
-     - 87.7
-     - 7.1
+     - 90.5
+     - 87.6
+     - 6.9
 
 The west and south links agree within 2 ps at both corners. On average the
-qh registers see the clock 8 ps earlier than the rx registers at SS and
-34 ps earlier at FF, so the scheduler's side of the qh link should be
+qh registers see the clock 16 ps earlier than the rx registers at SS and
+40 ps earlier at FF, so the scheduler's side of the qh link should be
 balanced to the qh row and not to the west links. In the same run the
 sign-off command held every port register to within 5% of the period of the
-top's mean clock arrival, with a worst port skew of 32.6 ps in the
+top's mean clock arrival, with a worst port skew of 38.5 ps at FF in the
 functional mode.
 
 Register port
@@ -384,6 +382,10 @@ two levels' worst figures.
      - VDD 0.65%, VSS 0.70%
      - VDD 1.55%, VSS 1.58%
      - VDD 2.20%, VSS 2.28%
+   * - make signoff of c577842 (release 1.0), partitions at 28.04 mW
+     - VDD 0.65%, VSS 0.70%
+     - VDD 1.55%, VSS 1.58%
+     - VDD 2.20%, VSS 2.28%
 
 Routing layers
 ==============
@@ -434,8 +436,9 @@ level at every port (``flow/views/calibrate.tcl``), because
 ``write_timing_model`` ignores the derates and keeps one table an arc. Read
 ``NAME_CORNER.lib`` as the maximum library and ``NAME_CORNER_min.lib`` as the
 minimum one (``read_liberty -max`` and ``-min``), under the SDC's drivers and
-with output loads near 5 fF. On the views of the a1b6435 build,
-``scripts/check_views.tcl`` found every port of both levels within 0.7 ps of
+with output loads near 5 fF. On the views of the c577842 build,
+``scripts/check_views.tcl`` (``make views-check``) found every port of both
+levels within 0.7 ps of
 flat timing at SS and FF, at the SDC's load and at 2 and 10 fF. Chip timing
 may also be run flat, with ``cpe.v`` and ``cpe_bank.v`` linked together and
 the partition's SPEF read once under each ``u_bank0`` to ``u_bank7``, as
@@ -481,7 +484,7 @@ Every flop except the four synchronizer flops is a scan flop. The chains
 shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
 100 MHz. ``scan_en`` also opens every clock gate. Scan ports are timed to
 3 ns in shift mode. The counts below come from the Verilator shift
-simulation (``scripts/scan_shift.sh``) on the final databases of the a1b6435
+simulation (``scripts/scan_shift.sh``) on the final databases of the c577842
 run, which passed 5,378 bits through each of the ten chains.
 
 .. list-table::

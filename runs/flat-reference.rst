@@ -90,3 +90,35 @@ With the top's reference, the worst hold endpoint at FF in both modes is
 top path that the top's sign-off also reads at +7.8 ps. ``cr_data[30]`` reads
 +11.7 ps and ``db_data[9]`` +12.3 ps. The worst endpoint inside a partition
 is ``u_bank0/u_directory.u_sram2.u_macro/wdata_in[25]`` at +9.3 ps.
+
+Port budget tables
+==================
+
+``scripts/port_budgets.tcl`` times the top the same way, and its table of
+the 685511d build showed the same artefact (hold -0.9 ps on the rx, qh and
+cr inputs, 3 of 137 endpoints below zero). The replacement now lives in
+``scripts/top_reference.tcl``, which both scripts source. On the clean
+build of c577842 (seventh run) the top's input groups read, before and
+after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, hold at FF
+     - Mean over every register
+     - Top's reference
+   * - rx, qh and cr inputs, cq_credit
+     - -2.6 ps, 6 of 137 below zero
+     - +10.9 ps, 0 of 137
+   * - db_valid, db_data
+     - -1.3 ps, 4 of 51 below zero
+     - +12.2 ps, 0 of 51
+
+Flat timing of that build, run again with the shared script, gave the same
+figures as the clean run (setup +5.0 ps, hold +3.2 ps at FF in both modes).
+Run with a top folder that has no timing reports, it again stopped with
+``FLAT ERROR missing .../timing/func/FF/effective.sdc`` and exit code 2.
+
+The budget script, given the same folder, stopped with
+``BUDGETS FAIL the cpe session at FF stopped``, its session having printed
+``BUDGETS ERROR missing .../timing/func/FF/effective.sdc``.

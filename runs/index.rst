@@ -380,6 +380,26 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,314
+   * - `make-signoff`_ (seventh run, release 1.0)
+     - cpe_bank
+     - c577842
+     - make signoff, clean
+     - +1.5 (feedthroughs)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,402
+   * - `make-signoff`_ (seventh run, release 1.0)
+     - cpe
+     - c577842
+     - make signoff, clean
+     - +5.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,316
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference

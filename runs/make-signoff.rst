@@ -496,3 +496,97 @@ simulation, both scan shifts, the floorplan check and ``check_top`` passed.
    * - Flat timing, setup SS / hold FF (func, shift)
      - +6.5 ps / +2.3 ps, +2.3 ps
      - +6.7 ps / -0.9 ps, +0.1 ps
+
+Seventh run (c577842), release 1.0
+==================================
+
+The same command on a fresh clone of c577842 with an empty ``build/`` took
+3 h 55 min: the partition to its views in 83 min, the top to GDS and the
+hand-off views of both levels in about 110 more, and the sign-off steps
+about 43 min (build file times). It
+carried the ``test_mode`` repair of 9a47e7d, the flat reference of c577842
+(``runs/flat-reference.rst``) and an empty ``signoff/pending``. It ended
+with::
+
+    SIGNOFF PASS cpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cpe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 11 passed, 0 failed
+
+The partition repeated the sixth run: the same pin order (its final
+database has the same checksum) and the same figures.
+
+At the top the placement repair put a BUFx6f (``wire6351``) 57 um from the
+``test_mode`` port, which now drives that buffer and the inverter
+``_46687_`` only. The route repair and the threshold swap read::
+
+    ROUTE REPAIR before: setup -12.9 ps, hold -6.8 ps, setup endpoints 36, hold endpoints 2, slew violations 10, capacitance violations 0
+    ROUTE REPAIR after: setup -0.1 ps, hold 9.2 ps, setup endpoints 1, hold endpoints 0, slew violations 0, capacitance violations 0
+    [INFO FLW-0941] 0 drivers swapped to SLVT for slew, 0 kept for hold, 0 pins over the slew limit
+    [INFO FLW-0940] 33 cells swapped to SLVT, 0 kept for hold; SLVT 335 of 35275 cells
+    THRESHOLD SWAP after: setup 5.0 ps, hold 9.2 ps, setup endpoints 0, hold endpoints 0
+
+Sign-off of the top::
+
+    slew/func/SS | 0 pins over; worst _41334_/A1 0.2682 ns (at most 0.32)
+    setup/func/SS | 0.005 ns (at least 0), u_issue.gen_lane[6].u_lane.front_word[31]$_DFFE_PP_/QN to u_issue.gen_lane[3].u_lane.front_word[39]$_DFFE_PP_/D
+    hold/func/FF | 0.009176 ns (at least 0), u_issue.gen_lane[1].u_lane.entry_word[3][34]$_DFFE_PP_/QN to u_issue.gen_lane[1].u_lane.entry_word[2][34]$_DFFE_PP_/SI
+
+Flat timing passed in both modes at both corners. Its worst hold is a path
+from a partition into the top, which the top's sign-off reads against the
+partition's abstract::
+
+    FLAT func slow setup_wns_ps 5.0 tns_ps 0.0
+    FLAT func fast hold_wns_ps 3.2 tns_ps 0.0
+    FLAT shift fast hold_wns_ps 3.2 tns_ps 0.0
+
+    u_issue.lane_word[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  404.28  407.52    3.24 (MET)
+
+The reset simulation, both scan shifts (ten top chains of 5,378 bits, and
+the partition's chain of 2,974 flops), the floorplan check and ``check_top``
+(``SLVT 335 of 35275 cells, 0.9%``) passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 685511d, sixth run
+     - c577842, seventh run
+   * - Partition verdict
+     - PASS (28 passed)
+     - PASS (28 passed)
+   * - Top verdict
+     - FAIL (28 passed; electrical)
+     - PASS (29 passed)
+   * - Top slew, SS
+     - 328.5 ps at ``_46687_/A``, 327.3 ps at ``test_mode``
+     - 268.2 ps at ``_41334_/A1``
+   * - Top setup, SS / hold, FF
+     - +6.7 ps / +7.8 ps
+     - +5.0 ps / +9.2 ps
+   * - Top port skew, FF
+     - 45.5 ps
+     - 38.5 ps
+   * - Top clock slew, TT
+     - 22.1 ps
+     - 20.8 ps
+   * - Top IR drop, VDD / VSS
+     - 1.55% / 1.58%
+     - 1.55% / 1.58%
+   * - Top cells, SLVT
+     - 35,284, 389
+     - 35,275, 335
+   * - Flat timing, setup SS / hold FF (func, shift)
+     - +6.7 ps / -0.9 ps, +0.1 ps (mean over every register)
+     - +5.0 ps / +3.2 ps, +3.2 ps (top's reference)
+
+Release
+-------
+
+On the build folder of this run, ``signoff run signoff/NAME.toml --release``
+(``-j 4`` for the partition, ``-j 8`` for the top, each with its own
+``--out``) gave::
+
+    SIGNOFF PASS cpe_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cpe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So c577842 is release 1.0.
