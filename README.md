@@ -42,7 +42,7 @@ PASS counts as signed off.
 | Idle latency, west pins to cq | 17 cycles | 13, every bank | `signoff cpe`, bench latency |
 | Idle latency, qh pins to cq | 20 cycles | 14, every bank | `signoff cpe`, bench latency |
 | Coverage, top / partition | 90% lines and branches | 99.8%, 99.3% / 100%, 100% | `signoff` |
-| Mutants, top / partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 / 28 of 30, 18 of 20, each by its own bench alone | `signoff` |
+| Mutants, top / partition | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 / 28 of 30, 18 of 20; at release, where only each level's own bench counts, the same at the top and 27 of 30, 18 of 20 at the partition | `signoff`, `signoff --release` |
 | Partition cells | 22,000 planned | 23,251 synthesized, 23,504 placed | `signoff cpe_bank` |
 | Top cells | 18,000 planned | 32,140 synthesized, 35,275 in the final database | `signoff cpe`, `scripts/check_top.tcl` |
 | Partition outline | 7,930 to 8,090 um2 | 8,008.9 um2 (83.322 x 96.120 um) | `signoff cpe_bank` |
@@ -95,9 +95,14 @@ Left open, and written down:
   `runs/views-calibration.rst`). Flat timing reads hold +3.2 ps at FF on a
   partition-to-top path (`u_bank0` head lane into `u_issue.lane_word[31]`)
   that the top's sign-off, on the abstract, reads at +9.2 ps or more.
-* Some mutants survive, within the limits: at the partition 2 of 30 and 2 of
-  20 control mutants, at the top 1 of 30 and 2 of 20 control mutants (one
-  more proved equivalent). `signoff` lists them in its report.
+* Mutants survive within the limits, and none has a better test yet. At
+  the top: 6 (`hit_first` stuck at 0 in one lane buffer), 92 and 95
+  (`third_rank` bits stuck at 1) and 99 (`recent_ahead` stuck at 0), all in
+  `rtl/cpe_lane_buffer.sv`. At the partition: 5 (a slot clock gate's test
+  enable inverted, only clock power changes), 25, 91 and 102 (B2 registers
+  changed only while B2 is idle, argued in `runs/partition-bench.rst`), and
+  at release 7 too (an extra SRAM read, caught only by the read-count runs
+  of an extra bench, which a release does not count).
 * The route repair's `repair_design` runs with "EST-0027 no estimated
   parasitics", so a net that it changes is judged without wires until the
   next extraction.
