@@ -8,22 +8,19 @@ if [ "${1:-}" = "--patch" ]; then
   patch_file=$2
 fi
 
-# RTL COPY
+# SOURCES
+# The design's own files are simulated. A probe patch is applied to a copy of them.
 out=build/ownchecks/reset
+rtl=rtl
 if [ -n "$patch_file" ]; then
   out=build/ownchecks/reset-$(basename "$patch_file" .patch)
+  rtl=$out/rtl
 fi
 rm -rf "$out"
 mkdir -p "$out"
-cp -r rtl "$out/rtl"
-
-# Icarus 13 aborts (elab_expr.cc:2677) on a member select of an element of an unpacked array of
-# packed structs, such as entries[slot].id. The copy declares that one array packed instead,
-# which the RTL indexes the same way.
-sed -i 's/^\( *\)queue_entry_t \( *\)entries \[QUEUE_DEPTH\];/\1queue_entry_t [QUEUE_DEPTH-1:0] entries;/' \
-  "$out/rtl/cpe_bank_queue.sv"
 
 if [ -n "$patch_file" ]; then
+  cp -r rtl "$rtl"
   if ! patch -d "$out" -p0 --forward --batch < "$patch_file"; then
     echo "reset_sim: FAIL, $patch_file does not apply"
     exit 1
@@ -34,7 +31,7 @@ fi
 verdicts=()
 failed=0
 for design in cpe cpe_bank; do
-  sources=$(jq -r '.files[]' "designs/$design.json" | sed "s|^rtl/|$out/rtl/|")
+  sources=$(jq -r '.files[]' "designs/$design.json" | sed "s|^rtl/|$rtl/|")
   log=$out/$design.log
   if ! iverilog -g2012 -o "$out/$design.vvp" -s "${design}_reset_tb" "tb/${design}_reset_tb.sv" \
       $sources models/fakeregfile_128x64.v \
