@@ -703,6 +703,104 @@ chains are stitched after synthesis by the project's own script.
      - Top logic on ``reg_clk``
      - ``reg_clk``
 
+Spare cells
+===========
+
+Once a level is handed off, a functional fix must be a metal-only ECO, so
+both levels carry spare cells from 1.1 on. They are placed by
+``flow/common/spares.tcl`` on the global placement, with each level's
+groups in ``flow/cpe_bank/spares.tcl`` and ``flow/cpe/spares.tcl``, and they
+keep their names (``spare_*``) and places through every later stage.
+
+Cluster
+-------
+
+A typical control fix is a flop or two, a few gates and one bit of a
+register read mux. One cluster holds that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - Flop, the scan flop of the rest of the design, usable with or without its scan input
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - Mux bit with an inverter on its select, or a hold-feedback enable for a spare flop
+   * - ``AOI22x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - Complex gates
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - Simple gates, select and output inversion (the flops have only QN)
+   * - ``BUFx2``
+     - 1
+     - Repeater for a net longer than the reach below
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - The cluster's tie-low net holds every spare input, and the tie-high cell is a spare constant
+
+ASAP7 has no MUX2 cell, so the mux is the AO22 with an inverter. A cluster
+is 16 cells and 138 sites (7.45 um of row), 2.0 um\ :sup:`2`.
+
+Reach
+-----
+
+A new net from an existing driver to a spare, unbuffered on M2 to M4,
+costs about 0.88 ps/um of drive delay from an x1 gate at SS (5.07 ps/fF,
+``INVx1_ASAP7_75t_L``) and 0.0028 ps/um\ :sup:`2` of wire delay with the
+platform's signal wire figures (32.3 ohm/um, 0.173 fF/um). We allow such a
+net 50 ps, about 4.5% of the 1,119 ps period, so that a fix closes on a path
+of ordinary slack without resizing. That gives a reach of 50 um, at a slew
+of about 100 ps against the 320 ps limit. Every register group that a
+cluster serves lies within that reach of it.
+
+Number and places
+-----------------
+
+Each cluster serves a group of registers, found by name, since only flops
+keep their module's name after synthesis. The cluster's target is the
+group's centroid (or the centroid of each part, for a group split along its
+longer spread), and the cluster goes to the least filled 4.32 um bin within
+8 um of it, or to the nearest open bin. Its cells then take the nearest free
+sites, are fixed, and tie to the power rails.
+
+* Partition, 7 clusters (112 cells). B1 (``upcoming_*``, ``sweep_*``), B2
+  (``b2_*``), B3 (``request_*``), the port return and input registers, the
+  queue's free list and load, and the queue's slot control in two parts.
+  Rows that hold a crossing buffer take no spare, nor do the port buffers'
+  band within 6.5 um of the west and east edges and the north pin band.
+  This leaves the area east of the SRAMs below the crossings and a few free
+  rows between them, so the directory clusters sit east of the SRAM band and
+  the queue's two in the free row at 82.6 um.
+* Top, 17 clusters (272 cells). The register block in two parts, the
+  register port (on ``reg_clk``), the issue lanes in three parts, the return
+  path, the window and dispatch, and the ingress stations, all within the
+  top logic, and one cluster in the north channel above each partition,
+  among the qh registers and repeaters. The channel clusters stand 93.4 um
+  apart, so every point of the channel is within 47 um of one.
+
+Clocks, scan and ECO use
+------------------------
+
+* The spare gates and tie cells are ``dont_touch``. The spare flops are not,
+  since a ``dont_touch`` flop stops the tree builder (ODB-0370). All spares
+  are FIRM, which repair, resizing and legalization respect.
+* A spare flop's clock pin is on the level's clock net (``clk``, or
+  ``reg_clk`` for the register port cluster) before the tree is built, so
+  the tree builder clocks it as an ordinary sink of the leaf around it. Its
+  D, SI and SE pins are on the tie-low net, so it holds 0 (QN at 1) in every
+  mode. It is in no scan chain.
+* To use a spare flop, an ECO takes D off the tie-low net and connects the
+  new logic. To keep it in scan, the ECO also connects SE to ``scan_en`` and
+  splices it into the nearest chain (SI from the chain's previous QN, its QN
+  to the next SI), and the scan shift simulation is run again. To use a
+  spare gate, an ECO takes the inputs it needs off the tie-low net, connects
+  them and the output, and clears ``dont_touch`` on what it changes.
+
 Main sizes and margins
 ======================
 

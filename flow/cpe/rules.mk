@@ -12,7 +12,7 @@ CPE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(CPE_DONT_USE)"
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-repair top-cts top-grt top-detail-route top-route top-final
+.PHONY: top-synth top-abstract top-floorplan top-place top-spares top-repair top-cts top-grt top-detail-route top-route top-final
 
 # SYNTHESIS
 $(eval $(call stamp,cpe_synth,$(wildcard rtl/*.sv) models/fakeregfile_128x64.v constraints/cpe_func.sdc constraints/cpe_flow.sdc flow/cpe/config.mk flow/cpe/canonicalize.tcl))
@@ -24,11 +24,14 @@ $(CPE_BUILD)/synth.v: $(STAMPS)/cpe_synth.sha
 	cp $(CPE_RESULTS)/1_2_yosys.v $@
 
 # PARTITION VIEWS
-# The top reads the LEF and the slow, typical and fast Liberty views that the partition writes
-# from its routed database, each corner in a session of its own. They are copied here so that a
-# rebuild of the partition does not change the top under a running stage.
-CPE_BANK_VIEWS ?= $(BUILD)/cpe_bank/views
-CPE_BANK_VIEW_FILES := $(addprefix $(CPE_BANK_VIEWS)/,cpe_bank.lef cpe_bank_slow.lib cpe_bank_typical.lib cpe_bank_fast.lib cpe_bank.gds)
+# The top reads the hand-off views of the partition (views.mk), the same LEF, GDS and timing
+# models that integration receives, calibrated to the partition's flat timing. A corner takes one
+# library here, so slow and typical take the maximum model and fast takes the minimum one,
+# whose hold and early arrivals are the calibrated ones. Setup at FF and hold at SS across the
+# partition's edge are left to flat timing. The views are copied so that a rebuild of the
+# partition does not change the top under a running stage.
+CPE_BANK_VIEWS ?= $(BUILD)/views/cpe_bank
+CPE_BANK_VIEW_FILES := $(addprefix $(CPE_BANK_VIEWS)/,cpe_bank.lef cpe_bank_slow.lib cpe_bank_typical.lib cpe_bank_fast_min.lib)
 
 ifdef CPE_BANK_DB
 # EARLY ABSTRACT
@@ -51,16 +54,15 @@ $(CPE_ABSTRACT)/cpe_bank.lef: $(CPE_BANK_DB) $(STAMPS)/cpe_abstract.sha
 	  PARTITION_DB=$(CPE_BANK_DB) PARTITION_SDC=$(CPE_BANK_SDC) ABSTRACT_DIR=$(CPE_ABSTRACT) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(CPE_ABSTRACT)/fast.log flow/cpe/abstract.tcl
 else
-$(eval $(call stamp,cpe_abstract,$(CPE_BANK_VIEW_FILES)))
+$(eval $(call stamp,cpe_abstract,$(CPE_BANK_VIEW_FILES) $(CPE_BANK_VIEWS)/cpe_bank.gds))
+$(STAMPS)/cpe_abstract.sha: $(CPE_BANK_VIEW_FILES)
 
 top-abstract: $(CPE_ABSTRACT)/cpe_bank.lef
 
-$(CPE_BANK_VIEW_FILES):
-	$(MAKE) --no-print-directory bank-views
-
 $(CPE_ABSTRACT)/cpe_bank.lef: $(CPE_BANK_VIEW_FILES) $(STAMPS)/cpe_abstract.sha
 	mkdir -p $(CPE_ABSTRACT)
-	cp $(CPE_BANK_VIEW_FILES) $(CPE_ABSTRACT)/
+	cp $(addprefix $(CPE_BANK_VIEWS)/,cpe_bank.lef cpe_bank_slow.lib cpe_bank_typical.lib cpe_bank.gds) $(CPE_ABSTRACT)/
+	cp $(CPE_BANK_VIEWS)/cpe_bank_fast_min.lib $(CPE_ABSTRACT)/cpe_bank_fast.lib
 endif
 
 # FLOORPLAN
@@ -81,6 +83,16 @@ $(CPE_BUILD)/placed.odb: $(CPE_BUILD)/floorplan.odb $(STAMPS)/cpe_place.sha
 	$(CPE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(CPE_RESULTS)/3_3_place_gp.odb $@
 
+# SPARE CELLS
+# Placed on the global placement, fixed, and carried through every later stage.
+$(eval $(call stamp,cpe_spares,flow/common/spares.tcl flow/cpe/spares.tcl))
+
+top-spares: $(CPE_BUILD)/spared.odb
+
+$(CPE_BUILD)/spared.odb: $(CPE_BUILD)/placed.odb $(STAMPS)/cpe_spares.sha
+	SPARE_DB=$< SPARE_OUT=$@ SPARE_GROUPS=flow/cpe/spares.tcl \
+	  openroad -no_init -no_splash -exit -threads 1 -log $(CPE_BUILD)/spares.log flow/common/spares.tcl
+
 # PLACED TIMING
 top-repair: $(CPE_BUILD)/repaired.odb
 
@@ -95,7 +107,8 @@ $(eval $(call stamp,cpe_cts,flow/cpe/resize.tcl flow/cpe/clock_trunk.tcl flow/cp
 
 top-cts: $(CPE_BUILD)/cts.odb
 
-$(CPE_BUILD)/cts.odb: $(CPE_BUILD)/placed.odb $(STAMPS)/cpe_cts.sha
+$(CPE_BUILD)/cts.odb: $(CPE_BUILD)/spared.odb $(STAMPS)/cpe_cts.sha
+	cp $(CPE_BUILD)/spared.odb $(CPE_RESULTS)/3_3_place_gp.odb
 	$(CPE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	cp $(CPE_RESULTS)/4_cts.odb $@
 
@@ -140,12 +153,13 @@ $(CPE_BUILD)/routed.odb: $(CPE_BUILD)/detail_routed.odb $(STAMPS)/cpe_route_repa
 # FINAL DATABASE, SPEF AND GDS
 # The GDS takes the partition's own GDS for all eight copies.
 CPE_BANK_GDS ?= $(CPE_ABSTRACT)/cpe_bank.gds
-$(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl flow/cpe/rename.tcl $(wildcard $(CPE_BANK_GDS))))
+$(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl flow/cpe/rename.tcl flow/common/gds_dates.py $(wildcard $(CPE_BANK_GDS))))
 
 top-final: $(CPE_BUILD)/final.odb
 
 $(CPE_BUILD)/final.odb: $(CPE_BUILD)/routed.odb $(STAMPS)/cpe_final.sha
 	$(CPE_ORFS) CPE_BANK_GDS=$(CURDIR)/$(CPE_BANK_GDS) FILL_CELLS="$(CPE_FILL_CELLS)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	python3 flow/common/gds_dates.py $(CPE_RESULTS)/6_final.gds
 	RENAME_DB=$(CPE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(CPE_BUILD)/rename.log flow/cpe/rename.tcl
 	cp $(CPE_RESULTS)/6_final.odb $@

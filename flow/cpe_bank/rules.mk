@@ -12,8 +12,8 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(BANK_DONT_USE)"
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-repair bank-detail-place bank-cts \
-  bank-grt bank-route bank-final bank-views
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-repair bank-spares bank-detail-place bank-cts \
+  bank-grt bank-route bank-final
 
 # SYNTHESIS
 $(eval $(call stamp,bank_synth,rtl/cpe_pkg.sv $(wildcard rtl/cpe_bank*.sv) rtl/cpe_sram_128x64.sv rtl/cpe_clock_gate.sv constraints/cpe_bank_func.sdc constraints/cpe_bank_flow.sdc flow/cpe_bank/config.mk))
@@ -56,12 +56,23 @@ $(BANK_BUILD)/repaired.odb: $(BANK_BUILD)/placed.odb
 	PLACE_DB=$< PLACE_SDC=constraints/cpe_bank_func.sdc PLACE_OUT=$@ \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BANK_BUILD)/repair.log flow/common/place_repair.tcl
 
+# SPARE CELLS
+# Placed on the global placement, fixed, and carried through every later stage.
+$(eval $(call stamp,bank_spares,flow/common/spares.tcl flow/cpe_bank/spares.tcl))
+
+bank-spares: $(BANK_BUILD)/spared.odb
+
+$(BANK_BUILD)/spared.odb: $(BANK_BUILD)/placed.odb $(STAMPS)/bank_spares.sha
+	SPARE_DB=$< SPARE_OUT=$@ SPARE_GROUPS=flow/cpe_bank/spares.tcl \
+	  openroad -no_init -no_splash -exit -threads 1 -log $(BANK_BUILD)/spares.log flow/common/spares.tcl
+
 # DETAILED PLACEMENT
 $(eval $(call stamp,bank_detail_place,flow/cpe_bank/resize.tcl flow/cpe_bank/layout.mk))
 
 bank-detail-place: $(BANK_BUILD)/detail_placed.odb
 
-$(BANK_BUILD)/detail_placed.odb: $(BANK_BUILD)/placed.odb $(STAMPS)/bank_detail_place.sha
+$(BANK_BUILD)/detail_placed.odb: $(BANK_BUILD)/spared.odb $(STAMPS)/bank_detail_place.sha
+	cp $(BANK_BUILD)/spared.odb $(BANK_RESULTS)/3_3_place_gp.odb
 	$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(BANK_RESULTS)/3_place.odb $@
 
@@ -96,7 +107,7 @@ $(BANK_BUILD)/routed.odb: $(BANK_BUILD)/global_routed.odb $(STAMPS)/bank_route.s
 # routed again from its guides. The crossings that are still within 2 ps of their budget are then
 # routed again with the nets on their tracks (crossing_eco.tcl). The repair starts from the
 # detailed route's own database each time.
-$(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl flow/common/route_repair.tcl flow/cpe_bank/crossing_eco.tcl flow/cpe_bank/feedthrough_guides.tcl constraints/cpe_bank_flow.sdc constraints/cpe_bank_func.sdc))
+$(eval $(call stamp,bank_final,flow/cpe_bank/final.tcl flow/common/gds_dates.py flow/common/route_repair.tcl flow/cpe_bank/crossing_eco.tcl flow/cpe_bank/feedthrough_guides.tcl constraints/cpe_bank_flow.sdc constraints/cpe_bank_func.sdc))
 
 bank-final: $(BANK_BUILD)/final.gds
 
@@ -114,32 +125,5 @@ $(BANK_BUILD)/final.gds: $(BANK_BUILD)/routed.odb $(STAMPS)/bank_final.sha
 	$(BANK_ORFS) FILL_CELLS="$(BANK_FILL_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_BUILD)/final.odb
 	cp $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/final.spef
+	python3 flow/common/gds_dates.py $(BANK_RESULTS)/6_final.gds
 	cp $(BANK_RESULTS)/6_final.gds $@
-
-# VIEWS
-# Each corner is written in a session of its own, because with several corners loaded every view
-# takes the slow clock-to-output delays.
-BANK_VIEWS := $(BANK_BUILD)/views
-
-bank_libs = $$($(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/cpe_bank/config.mk print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
-
-define bank_view
-VIEW_CORNER=$(1) VIEW_LIBS="$(call bank_libs,$(2))" VIEW_DIR=$(BANK_VIEWS) \
-	  VIEW_DB=$(BANK_BUILD)/final.odb VIEW_SPEF=$(BANK_BUILD)/final.spef VIEW_SDC=constraints/cpe_bank_func.sdc \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(BANK_VIEWS)/$(1).log flow/cpe_bank/views.tcl
-endef
-
-$(eval $(call stamp,bank_views,flow/cpe_bank/views.tcl constraints/cpe_bank_func.sdc))
-
-bank-views: $(BANK_VIEWS)/cpe_bank.v
-
-# The netlist stands for the whole set, since the top's rules name the LEF and Liberty files.
-$(BANK_VIEWS)/cpe_bank.v: $(BANK_BUILD)/final.gds $(STAMPS)/bank_views.sha
-	mkdir -p $(BANK_VIEWS)
-	$(call bank_view,slow,SLOW)
-	$(call bank_view,typical,TYPICAL)
-	$(call bank_view,fast,FAST)
-	cp $(BANK_BUILD)/final.gds $(BANK_VIEWS)/cpe_bank.gds
-	cp $(BANK_BUILD)/final.spef $(BANK_VIEWS)/cpe_bank.spef
-	cp $(BANK_RESULTS)/6_final.v $@
