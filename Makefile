@@ -35,7 +35,7 @@ model:
 # SIGN-OFF
 # Both levels from the checkout to GDS and their hand-off views, then the sign-off command at each
 # level, flat timing and the own checks. It takes hours and runs outside CI.
-signoff: bank-views top-final views
+signoff: top-final views
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 test: ci

@@ -52,6 +52,8 @@ endef
 $(eval $(call stamp,views_cpe_bank_layout,$(VIEW_DB_cpe_bank) $(VIEW_GDS_cpe_bank) flow/views/layout.tcl))
 $(eval $(call stamp,views_cpe_layout,$(VIEW_DB_cpe) $(VIEW_GDS_cpe) flow/views/layout.tcl flow/cpe/final_rc.tcl))
 
+$(STAMPS)/views_cpe_bank_layout.sha: $(BANK_BUILD)/final.gds
+
 $(VIEWS_BANK)/cpe_bank.lef: $(STAMPS)/views_cpe_bank_layout.sha
 	mkdir -p $(VIEWS_BANK) $(VIEWS_LOGS)
 	cp $(VIEW_GDS_cpe_bank) $(VIEWS_BANK)/cpe_bank.gds
