@@ -17,3 +17,11 @@ set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[9]}]
 # checked there. The functional SDC drops the check, so it is put back for repair. The added
 # delay is harmless in functional mode, where the pins are bounded by one clock period.
 unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
+
+# INPUT HOLD AGAINST EITHER REFERENCE
+# The input budgets count from the mean clock arrival at the top's own registers. Counted instead
+# from the mean over every register of the engine, the partitions' included, the reference stood
+# 12.6 ps earlier at FF, and the link and doorbell inputs missed hold by up to 2.6 ps. Repair
+# therefore pads their hold paths against an arrival 15 ps earlier than the budget, which their
+# setup slack pays for.
+set_input_delay {*}$core_clock -min -15 [concat $link_inputs $doorbell_inputs]

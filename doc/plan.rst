@@ -799,7 +799,8 @@ Clocks, scan and ECO use
   splices it into the nearest chain (SI from the chain's previous QN, its QN
   to the next SI), and the scan shift simulation is run again. To use a
   spare gate, an ECO takes the inputs it needs off the tie-low net, connects
-  them and the output, and clears ``dont_touch`` on what it changes.
+  them and the output, and clears ``dont_touch`` on the gate and on the
+  tie-low net before it disconnects a pin (ODB-0370, ODB-0372).
 
 Main sizes and margins
 ======================

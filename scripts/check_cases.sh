@@ -59,6 +59,18 @@ else
     openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 fi
 
+# SPARE CELLS
+spares=${CASE_SPARES:-build/cpe_bank/spared.odb}
+CASE_IN=$spares CASE_OUT=$out/spare_moved.odb \
+  openroad -no_init -no_splash -exit -threads 1 tests/cases/spare_moved.tcl > "$out/spare_moved_edit.log" 2>&1
+if [ ! -s "$out/spare_moved.odb" ]; then
+  echo "case spare_moved: the edit wrote no database (see $out/spare_moved_edit.log)"
+  failed=1
+else
+  expect_failure spare_moved env SPARE_START=$spares SPARE_FINAL=$out/spare_moved.odb \
+    openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
+fi
+
 # TIMING ABSTRACT
 # The partition's slow abstract is written and calibrated from the placed database by the views'
 # own scripts, with placement parasitics, and must agree with flat timing on the evt_e_tag

@@ -28,10 +28,11 @@ step reset_simulation bash scripts/reset_sim.sh
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step cpe_bank_place make bank-place
+step cpe_bank_spares make bank-spares
 step cpe_bank_floorplan_targets make bank-check
 step cpe_bank_scan_shift bash scripts/scan_shift.sh --top cpe_bank --chain scan_in:scan_out build/cpe_bank/placed.odb
 step own_check_cases bash scripts/check_cases.sh
-step cpe_bank_early signoff run signoff/cpe_bank.toml --early build/cpe_bank/placed.odb --out build/signoff/cpe_bank-early
+step cpe_bank_early signoff run signoff/cpe_bank.toml --early build/cpe_bank/spared.odb --out build/signoff/cpe_bank-early
 
 # TOP CONSTRAINTS ON ITS NETLIST
 step cpe_synth make top-synth

@@ -13,6 +13,13 @@ set work [expr {[info exists ::env(BUDGET_WORK)] ? $::env(BUDGET_WORK) : "build/
 set doc [expr {[info exists ::env(BUDGET_DOC)] ? $::env(BUDGET_DOC) : "doc/budgets.rst"}]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set levels [expr {[info exists ::env(BUDGET_LEVELS)] ? $::env(BUDGET_LEVELS) : "cpe_bank cpe"}]
+# The top's ports count from the top's reference register (top), or from the mean arrival over
+# every register of the engine that the session holds (engine), to show hold under either.
+set reference [expr {[info exists ::env(BUDGET_REFERENCE)] ? $::env(BUDGET_REFERENCE) : "top"}]
+if {$reference ni {top engine}} {
+  puts "BUDGETS FAIL BUDGET_REFERENCE is $reference, not top or engine"
+  exit 2
+}
 set outputs [dict create cpe_bank $build/signoff/cpe_bank-full cpe $build/signoff/cpe-full]
 
 proc need {path} {
@@ -89,7 +96,7 @@ if {[info exists ::env(BUDGET_SESSION)]} {
     read_spef [need $bank_out/parasitics/$corner.spef]
   }
   set ::clock_tree_built 1
-  if {$level eq "cpe"} {
+  if {$level eq "cpe" && $reference eq "top"} {
     # The ports keep the top's reference register for their budgets (scripts/top_reference.tcl).
     source $root/scripts/top_reference.tcl
     set top_sdc $work/cpe_func_$corner.sdc
@@ -97,6 +104,8 @@ if {[info exists ::env(BUDGET_SESSION)]} {
       puts "BUDGETS reference [join $pair { }]"
     }
     read_sdc $top_sdc
+  } elseif {$level eq "cpe"} {
+    read_sdc [need $root/constraints/cpe_func.sdc]
   } else {
     read_sdc [need $root/constraints/${level}_func.sdc]
   }
@@ -243,9 +252,14 @@ lappend lines "Setup slack is the worst over the group's paths at SS, hold slack
   "the derates and uncertainties of the level's SDC. For an input group the measured figure is" \
   "the latest arrival that still meets (budget plus slack), for an output group the time the" \
   "worst output leaves (budget less slack), and for the feedthroughs the worst crossing. The" \
-  "endpoints column counts those below zero at SS, then at FF, of all timed endpoints. The" \
-  "top's budgets count from the reference register that the top's sign-off chose at each" \
-  "corner, with the partitions' netlists and parasitics linked under it." ""
+  "endpoints column counts those below zero at SS, then at FF, of all timed endpoints." ""
+if {$reference eq "top"} {
+  lappend lines "The top's budgets count from the reference register that the top's sign-off chose at" \
+    "each corner, with the partitions' netlists and parasitics linked under it." ""
+} else {
+  lappend lines "The top's budgets count from the mean clock arrival over every register of the engine," \
+    "the partitions' included, with their netlists and parasitics linked under the top." ""
+}
 foreach level $levels {
   set title [dict get $titles $level]
   lappend lines $title [string repeat "=" [string length $title]] ""

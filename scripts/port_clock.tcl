@@ -178,6 +178,21 @@ if {[info exists ::env(PORT_CLOCK_CORNER)]} {
   dict for {clock values} $sinks {
     puts $table [list "every sink" $clock $values]
   }
+
+  # REFERENCE REGISTERS
+  # The clock pin that the top's sign-off took for the mean arrival of each clock, where the
+  # engine's port budgets count from (scripts/top_reference.tcl).
+  source $root/scripts/top_reference.tcl
+  foreach pair [top_reference_sdc PORT_CLOCK $top_out func $corner $root/constraints/cpe_func.sdc $work/reference_$corner.sdc] {
+    lassign $pair clock name
+    set times [arrival [get_pins $name]]
+    if {![dict exists $times $clock]} {
+      lappend failures "$clock does not reach its reference pin $name"
+      continue
+    }
+    puts $table [list reference $clock [list $name [dict get $times $clock]]]
+  }
+
   foreach failure $failures {
     puts $table [list failure $failure]
   }
@@ -206,12 +221,15 @@ unset ::env(PORT_CLOCK_CORNER)
 
 # TABLE
 set rows {}
+set references {}
 set failures {}
 foreach corner $corners {
   set file [open $work/$corner.txt]
   foreach line [split [string trim [read $file]] "\n"] {
     if {[lindex $line 0] eq "failure"} {
       lappend failures "$corner: [lindex $line 1]"
+    } elseif {[lindex $line 0] eq "reference"} {
+      dict set references [lindex $line 1] $corner [lindex $line 2]
     } else {
       lassign $line label clock values
       dict set rows [list $label $clock] $corner $values
@@ -241,6 +259,17 @@ dict for {key by_corner} $rows {
     append line [format "  %7.1f %7.1f %7.1f %6.1f" $low $high $mean [expr {$high - $low}]]
   }
   puts $line
+}
+
+foreach clock {clk reg_clk} {
+  foreach corner $corners {
+    if {![dict exists $references $clock $corner]} {
+      lappend failures "$corner: no reference register for $clock"
+      continue
+    }
+    lassign [dict get $references $clock $corner] name time
+    puts [format "Reference of %s at %s: %s, %.1f ps" $clock $corner $name $time]
+  }
 }
 
 foreach failure $failures {

@@ -35,11 +35,38 @@ for mode in func shift; do
   done
 done
 
+# HAND-OFF FIGURES
+# The views check compares each level's timing models with its flat timing. The budget tables
+# are written into doc/budgets.rst of this checkout, and once more with the top's inputs counted
+# from the mean arrival over every register of the engine.
+step views_check make --no-print-directory views-check NUM_CORES="$cores"
+step port_clock sta -no_init -exit scripts/port_clock.tcl
+step port_budgets env BUDGET_COMMIT="$(git rev-parse --short HEAD)" sta -no_init -exit scripts/port_budgets.tcl
+step port_budgets_engine env BUDGET_COMMIT="$(git rev-parse --short HEAD)" BUDGET_REFERENCE=engine \
+  BUDGET_DOC=build/ownchecks/budgets_engine.rst BUDGET_WORK=build/ownchecks/port_budgets_engine \
+  sta -no_init -exit scripts/port_budgets.tcl
+
+# PIN ORDERS
+# Written again from the final databases, they must equal the committed tables but for the line
+# that names the database's checksum.
+for level in cpe_bank cpe; do
+  step pins_$level bash -c "PIN_DB=build/$level/final.odb PIN_DOC=doc/pins_$level.rst \
+    openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl && git diff --exit-code -I 'SHA-256' -- doc/pins_$level.rst"
+done
+
+# CHECKSUMS
+step checksums sha256sum build/cpe_bank/final.odb build/cpe_bank/final.gds build/cpe/final.odb \
+  build/cpe/results/asap7/cpe/base/6_final.gds
+
 # OWN CHECKS
 step reset_simulation bash scripts/reset_sim.sh
 step cpe_bank_scan_shift bash scripts/scan_shift.sh --top cpe_bank --chain scan_in:scan_out build/cpe_bank/final.odb
 step cpe_bank_targets env CHECK_DB=build/cpe_bank/placed.odb \
   openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+for level in cpe_bank cpe; do
+  step ${level}_spares env SPARE_START=build/$level/spared.odb SPARE_FINAL=build/$level/final.odb \
+    openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
+done
 step cpe_targets env CHECK_DB=build/cpe/final.odb \
   openroad -no_init -no_splash -exit -threads 4 scripts/check_top.tcl
 # The top's shift simulation is the longest step, so it runs last.
