@@ -58,6 +58,12 @@ done
 step checksums sha256sum build/cpe_bank/final.odb build/cpe_bank/final.gds build/cpe/final.odb \
   build/cpe/results/asap7/cpe/base/6_final.gds
 
+# PARTITION EDGES AGAINST THE TOP'S SIGN-OFF
+for corner in slow fast; do
+  step flat_edges_$corner env FLAT_MODE=func FLAT_CORNER=$corner FLAT_EDGES=1 \
+    sta -no_init -exit scripts/flat_timing.tcl
+done
+
 # OWN CHECKS
 step reset_simulation bash scripts/reset_sim.sh
 step cpe_bank_scan_shift bash scripts/scan_shift.sh --top cpe_bank --chain scan_in:scan_out build/cpe_bank/final.odb
