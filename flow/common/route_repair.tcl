@@ -53,7 +53,14 @@ foreach inst [$block getInsts] {
 }
 set before [net_records]
 
+# Repair has no estimate of its own for the nets that it changes (EST-0027), and ASAP7 has no
+# wire-load model. The global route estimates those nets, and every other net then takes its
+# extracted wires again from the SPEF.
 global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -26,10 +26,10 @@ report_state before
 # in the threshold layer, so a swap on the routed database needs no new wire. Each pass takes
 # the worst path to every endpoint within the margin and swaps each logic cell on it to SLVT,
 # unless the cell's pins have less hold slack than the guard, since the swap speeds its hold
-# paths too. Flops and clock cells keep their threshold. Slack properties and -slack_max are in
-# the libraries' time unit (ps), and the margin and guard in seconds, so each is converted; the
-# clean build of bd9ec3b still compared them as if in ns, which made the margin and the guard
-# about zero.
+# paths too. Flops, clock cells and dont_touch cells keep their threshold. Slack properties and
+# -slack_max are in the libraries' time unit (ps), and the margin and guard in seconds, so each
+# is converted; the clean build of bd9ec3b still compared them as if in ns, which made the
+# margin and the guard about zero.
 set margin [expr {$::env(SWAP_SETUP_MARGIN) * 1e-12}]
 set guard [expr {$::env(SWAP_HOLD_GUARD) * 1e-12}]
 set swapped 0
@@ -45,7 +45,8 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       set inst [sta::sta_to_db_inst [$pin instance]]
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]
-          || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+          || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]
+          || [$inst isDoNotTouch]} {
         continue
       }
       set clocked 0
@@ -78,6 +79,11 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     incr count
   }
   set swapped [expr {$swapped + $count}]
+
+  # The incremental update after a pass of swaps left a stale worst slack (-679.3 ps on the top
+  # with no failing endpoint, where a path report read 5.0 ps). Every delay is invalidated so
+  # that the figures and the next pass rest on a full update.
+  sta::delays_invalid
   report_state "pass $pass, $count cells"
   if {$count == 0} {
     break
@@ -87,9 +93,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # SLEW
 # The route repair's full reroute can leave a few pins over the slew limit that its repair had
 # met: 4 loads of one net of the top in the clean build of bd9ec3b, at 328.6 ps against 320 ps.
-# The driver of each such pin is swapped to its SLVT twin in the same way, unless it is a flop or
-# clock cell, is already SLVT, or has less hold slack than the guard. In sta on that build's sign-off SPEF, the swap took the four
-# pins to 314.0 ps.
+# The driver of each such pin is swapped to its SLVT twin in the same way, unless it is a flop,
+# clock cell or dont_touch cell, is already SLVT, or has less hold slack than the guard. In sta
+# on that build's sign-off SPEF, the swap took the four pins to 314.0 ps.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -113,7 +119,8 @@ foreach pin_name [slew_violators] {
     set inst [sta::sta_to_db_inst [$driver instance]]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]
-        || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+        || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]
+        || [$inst isDoNotTouch]} {
       continue
     }
     set hold 1e30
