@@ -142,3 +142,59 @@ with the route repair's SPEF read instead, the same route of 55 nets reached
 its script, not measured. The route repair still routes every signal net
 again; an ECO that keeps the wires of untouched nets, with extraction in a
 session of its own, has not been tried at either level.
+
+Parasitics for repair
+=====================
+
+The route repair read the detailed route's SPEF for each corner, but
+``repair_design`` still logged "EST-0027 no estimated parasitics". ASAP7 has
+no wire-load model, so a net that repair changed was timed with no wire
+until the next extraction. After the release's repair, 4 drivers of the
+partition had only part of their net annotated.
+
+The repair now runs ``estimate_parasitics -global_routing`` after the
+incremental global route, then reads the SPEF again for each corner. A net
+that repair changes takes its global-route estimate, and every other net
+keeps its extracted wires. Global-route estimates alone read +5.3 ps on the
+partition, too optimistic to repair on, and with the SPEF read over them the
+figures were those of the SPEF (-10.8 ps, 59 endpoints) exactly. The run was
+on a copy of the release's routed partition, 4 threads, 71 min to GDS less
+the crossing ECO and fill, which were not run.
+
+.. list-table:: Route repair of the release's routed partition
+   :header-rows: 1
+
+   * - Figure
+     - Release script
+     - Fixed script
+   * - EST-0027
+     - logged
+     - not logged
+   * - repair_design
+     - nothing to repair
+     - nothing to repair
+   * - Setup repair
+     - 13 resized (5 up, 8 threshold)
+     - 1 buffer, 9 resized (5 up, 4 threshold)
+   * - Hold repair
+     - 41 buffers
+     - 42 buffers
+   * - Repaired
+     - -0.2 ps, hold 10.0 ps, 1 endpoint
+     - -0.2 ps, hold 10.0 ps, 1 endpoint
+   * - Partly annotated drivers after repair
+     - 4
+     - 0
+   * - After reroute and extraction
+     - -0.5 ps, hold 9.1 ps
+     - -1.0 ps, hold 9.0 ps, 0 DRC, 0 antenna
+
+On the release's top the repair part was run and its detailed route was
+stopped, since it needs about 22 GB. There EST-0027 was logged three times
+with the release script and not at all with the fixed one, and repair
+inserted 54 buffers in 38 nets against 56, and 33 hold buffers against 32,
+for the same repaired figures (+1.1 ps, hold 10.0 ps).
+``estimate_parasitics -global_routing`` logs 402 EST-0026 warnings on the
+partition, "Missing route to pin feedthrough_*", on the feedthrough nets,
+whose estimates the SPEF then replaces. The fixed repair's figures on the
+1.1 build are in ``make-signoff.rst``, eighth run.

@@ -109,3 +109,53 @@ timing with the clean build's partition read setup +8.8 ps at SS and hold
 first pass of the clean build (40 cells) has not been redone with the
 converted margin, since the database before it was not kept. The rest of
 the top's checks were not run on the trial build.
+
+Stale pass line
+===============
+
+On the release build the stage logged a figure that no path had::
+
+  THRESHOLD SWAP before: setup -0.1 ps, hold 9.2 ps, setup endpoints 1, hold endpoints 0
+  THRESHOLD SWAP pass 1, 33 cells: setup -679.3 ps, hold 9.2 ps, setup endpoints 0, hold endpoints 0
+  THRESHOLD SWAP after: setup 5.0 ps, hold 9.2 ps, setup endpoints 0, hold endpoints 0
+
+The release's input to the stage was overwritten by the swap, so it was
+rebuilt from the release's routed top by returning the 38 cells that only
+changed threshold (the swap's 33 and the route repair's 5) to their
+masters. On that copy the stage gave -691.5 ps after pass 1, with no
+endpoint below zero, while ``report_checks`` and ``report_worst_slack`` at
+the same moment read 5.0 ps at the worst vertex. The parasitics were not
+the cause: ``report_parasitic_annotation`` gave 873 unannotated drivers and
+none partly annotated, before and after the swaps. The same swaps without
+the hold-guard queries in between gave 5.0 ps. The worst slack was a stale
+figure of the timer's incremental update, after ``swapMaster`` calls mixed
+with slack queries, and it lasted until the final ``read_spef``.
+
+The stage now invalidates every delay after each pass
+(``sta::delays_invalid``), so the pass line and the next pass rest on a
+full update. Reading the SPEF again gave the same figure in 55 s against
+43 s. It also leaves ``dont_touch`` cells (the spare gates) alone.
+
+.. list-table:: Threshold swap on the rebuilt release input, 4 threads
+   :header-rows: 1
+
+   * - Script
+     - Before
+     - Pass 1
+     - Pass 2
+     - After
+   * - Release
+     - -9.3 ps, 23 endpoints
+     - 170 cells, -691.5 ps, 0 endpoints
+     - -679.3 ps in the release log
+     - 5.0 ps
+   * - Fixed
+     - -9.3 ps, 23 endpoints
+     - 170 cells, 5.0 ps, 0 endpoints
+     - 0 cells, 5.0 ps
+     - 5.0 ps, hold 9.2 ps, SLVT 467 of 35,275
+
+The wrong figure did not change which cells were swapped (170 with and
+without the fix), because each pass takes its candidates from
+``find_timing_paths``. The fixed stage's figures on the 1.1 build are in
+``make-signoff.rst``, eighth run.
