@@ -119,8 +119,32 @@ dict for {name unused} $rerouted {
 }
 
 # ROUTING
+# The incremental route can stop with DRT-1231 on a pin of a net that still has its wires, which
+# then have no access point left for it. That net's wires are removed too and the route is run
+# again, at most five times.
 source $eco_dir/feedthrough_guides.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_crossing_eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_crossing_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pin ""
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set net NULL
+  if {$inst ne "NULL"} {
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+  }
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "crossing ECO: DRT-1231 on $pin, whose net has no wires to remove"
+  }
+  utl::warn FLW 961 "crossing ECO: [$net getName] routed again for $pin (DRT-1231), attempt [expr {$attempt + 1}]"
+  odb::dbWire_destroy [$net getWire]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/crossing_eco_antennas.log
 if {![design_is_routed]} {
   error "Design has unrouted nets after the crossing ECO."
