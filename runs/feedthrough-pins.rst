@@ -291,3 +291,60 @@ read ``CROSSING ECO after: worst crossing 1.5 ps, 0 of 566 below 0, setup
 minutes). ``signoff run signoff/cpe_bank.toml --only grid`` on it passed,
 7 of 7 items, so the supply pins of the crossing buffers were on their nets;
 no other sign-off check was run on it.
+
+Release 1.1: DRT-1231 and head_w_flags[60]
+------------------------------------------
+
+With the spare cells, the packed queue array and the route repair on
+global-route estimates, the partition's route repair ended at
+``setup -0.1 ps, hold 8.1 ps, setup endpoints 1``, and the crossing ECO chose
+5 crossings and 76 nets. Its detailed route stopped at 20%::
+
+  [ERROR DRT-1231] Pin u_ports.fifo_events\[4\]\[36\]$_DFFE_PP_/SE does not have access point
+
+The pin's net is a scan enable leaf (``net4701``), which was not among the
+76 and kept its wires. A trial build (7 threads) and a clean run of
+62ce326 (11 threads), stopped at the same pin. The
+stage now catches the error, removes that net's wires and routes again, at
+most five times (e280778)::
+
+  [WARNING FLW-0961] crossing ECO: net4701 routed again for u_ports.fifo_events\[4\]\[36\]$_DFFE_PP_/SE (DRT-1231), attempt 2
+  CROSSING ECO after: worst crossing -0.3 ps, 1 of 566 below 0, setup -0.3 ps, hold 8.1 ps
+
+The route converged (842, 250, 244, 1 and 0 violations, as the release's
+768, 288, 266, 2 and 0), but the worst crossing got worse. In sign-off the
+partition fails on that one path::
+
+  fail output_setup/func/SS: -0.000301 ns (at least 0), head_e_flags[52] to head_w_flags[60]; 1 of 634 endpoints miss
+
+The crossing takes 55.3 ps against its 55 ps: 5.5 ps at the input pin, 20.1 ps
+in its ``BUFx12f_ASAP7_75t_SL`` at 22.3 fF and 29.7 ps of wire. In the
+release it ran 81.1 um on M4 at its pin's track. Here it runs 78.9 um on M4,
+most of it at y = 52.092 um, 18 nm below a row edge where the rails rise to
+the M5 straps, with three M2 jogs (2.5 um of M2, 1.8 um of M3) round the via
+stacks. The pin's track, y = 52.428 um, carries M4 wires of ``_00248_`` and
+``_00279_`` after the ECO: nets routed together with the crossing took the
+track back.
+
+Attempts, none of which closed it:
+
+- A stronger or weaker feedthrough buffer, tried in OpenROAD on the final
+  database with its SPEF: BUFx6f -1.8 ps, BUFx8 -7.2 ps, BUFx10 -3.8 ps,
+  BUFx12 -5.5 ps, BUFx16f -2.5 ps, BUFx24 -7.0 ps. BUFx12f is the best size,
+  because a larger input pin slows the input port's driver more than the
+  buffer gains.
+- The crossings routed first and alone, with the other 76 nets held out as
+  special nets without their guides, and those nets routed after them. The
+  first route converged (259, 221, 221, 1, 1, 0 violations) and then OpenROAD
+  stopped with signal 11 in ``drt::io::Writer::updateDbAccessPoints`` as it
+  wrote the result. Held as special nets with their guides, the router stopped
+  at once with DRT-0218 ("Guide is not connected to design").
+- A second round of the crossing ECO on its own result (46 nets on the
+  tracks then) routed clean and ended at ``worst crossing -0.7 ps, 2 of 566
+  below 0``, worse than one round.
+
+A wider M4 wire for the crossing by a non-default rule was started too, but
+``create_ndr`` rejected the layer list as written (ODB-1009, "Invalid input
+in create_ndr cmd") and the rule took the default widths, so that run was
+stopped and judges nothing. The miss stands in ``signoff/pending`` with
+these figures.

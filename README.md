@@ -141,18 +141,24 @@ which runs the bench, coverage and mutants of both levels with `signoff`, the
 four-state reset simulation, the partition flow through global placement with
 its floorplan check and scan shift simulation, the own checks on their bad
 inputs, and `signoff --early` on the
-placed partition and on the top's synthesized netlist.
+placed partition with its spare cells and on the top's synthesized netlist.
 
-`make signoff` builds both levels from the checkout to GDS (`bank-views`,
-`top-final`), then runs `signoff` at each level, flat timing in both modes at
-both corners, and the own checks (`scripts/signoff.sh`). It takes hours and
-runs outside CI. Stage targets: `bank-place`, `bank-cts`, `bank-grt`,
-`bank-route`, `bank-final`, `bank-views`, `top-synth`, `top-place`,
-`top-cts`, `top-grt`, `top-route`, `top-final`. `make views` writes the
-hand-off views of both levels into `build/views/`, `make pin-orders` the
-pin tables in `doc/`, and `make budgets` (after `make signoff`) the port
-budget tables in `doc/budgets.rst`. Stages rerun only when the
-content of their inputs changes (`build/stamps`).
+`make signoff` builds both levels from the checkout to GDS (`bank-final`,
+the partition's hand-off views, `top-final`, the top's views), then runs
+`signoff` at each level, flat timing in both modes at both corners, the
+comparison of the partition edges with the top's sign-off, the views check,
+the port clock and budget figures, the pin orders against `doc/`, the final
+checksums and the own checks (`scripts/signoff.sh`). It takes hours and runs
+outside CI. Stage targets: `bank-place`, `bank-spares`, `bank-cts`,
+`bank-grt`, `bank-route`, `bank-final`, `top-synth`, `top-place`,
+`top-spares`, `top-cts`, `top-grt`, `top-route`, `top-final`. The top is
+built on the partition's calibrated hand-off views, so `top-floorplan` needs
+the partition's views first. `make views` writes the hand-off views of both
+levels into `build/views/`, `make pin-orders` the pin tables in `doc/`, and
+`make budgets` (after `make signoff`) the port budget tables in
+`doc/budgets.rst`. Stages rerun only when the content of their inputs
+changes (`build/stamps`), and the GDS files carry no dates, so a rebuild at
+the same commit repeats them bit for bit.
 
 The own checks, for what `signoff` does not measure:
 
@@ -163,10 +169,8 @@ The own checks, for what `signoff` does not measure:
 | `scripts/check_cases.sh` | each own check fails on its bad input from `tests/cases/` (in CI) |
 | `scripts/check_floorplan.tcl` | partition utilisation, keep-outs, pin sides, macro orientation, chain, layers |
 | `scripts/check_top.tcl` | strip aspect, channels, pin sides, SLVT share |
-| `scripts/flat_timing.tcl` | both levels' final netlists with each copy's SPEF; the ports keep the top's reference register (`scripts/top_reference.tcl`) |
+| `scripts/flat_timing.tcl` | both levels' final netlists with each copy's SPEF; the ports keep the top's reference register (`scripts/top_reference.tcl`); with `FLAT_EDGES`, the worst partition-to-top and top-to-partition paths against the top's sign-off (1 ps) |
+| `scripts/check_spares.tcl` | every spare cell of the spare stage in the final database with its master, place, status, tie and clock nets |
 | `scripts/port_clock.tcl` | clock insertion delay and skew at the port registers, flat, SS and FF |
 | `scripts/check_views.tcl` | each Liberty abstract against flat timing at its ports (5 ps), `make views-check` |
-| `scripts/port_budgets.tcl` | worst slack of each port group against its budget, both levels, SS and FF |
-
-Icarus 13 cannot elaborate one member select in `rtl/cpe_bank_queue.sv`, so
-`reset_sim.sh` declares that array packed in its own copy of the RTL.
+| `scripts/port_budgets.tcl` | worst slack of each port group against its budget, both levels, SS and FF, from the top's reference register or the engine-wide mean |
