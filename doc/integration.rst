@@ -85,8 +85,17 @@ qh pins and hang on the leaves beside the taps of the eastern partitions.
 register port side. The two clocks are asynchronous, so the chip defines no
 phase relation between them.
 
-The port budgets count from the mean clock arrival at the engine's
-registers. The chip must therefore clock the flops that talk to the engine
+The port budgets count from the engine's reference clock, the mean clock
+arrival over the top logic's own registers, which sign-off names by the
+register nearest it (interface, section Port timing). In the build of
+c577842 (release 1.0) that is ``u_issue.lane_word[215]`` at 543.4 ps at SS
+and ``u_issue.gen_lane[5].u_lane.entry_word[2][8]`` at 369.8 ps at FF after
+the ``clk`` pin. In the build of e280778 (1.1, not signed off) it is
+``u_issue.gen_lane[6].u_lane.entry_word[0][5]`` at 552.2 ps and
+``u_issue.gen_lane[5].u_lane.entry_word[4][10]`` at 376.8 ps. The mean over
+every register of the engine, the partitions' included, stands earlier (by
+12.6 ps at FF in the 1.0 build), and from 1.1 on the inputs meet hold under
+either reference. The chip must clock the flops that talk to the engine
 about one insertion delay after the edge at the engine's ``clk`` pin, or
 budget the difference on its side. The table gives the insertion delay from
 each clock pin to the registers that capture the inputs and launch the

@@ -240,6 +240,42 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
      - 3 ns
      - 3 ns
 
+The port delays count from the engine's reference clock. At each corner
+it is the mean clock arrival over the top logic's own registers, the
+partitions' registers left out, and sign-off names it by the clock pin of
+the register nearest that mean. The table gives that pin and its insertion
+delay from the ``clk`` or ``reg_clk`` pin, midway between early and late
+arrival, in the build of e280778 (``scripts/port_clock.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register
+     - Insertion delay
+   * - ``clk``
+     - SS
+     - ``u_issue.gen_lane[6].u_lane.entry_word[0][5]``
+     - 552.2 ps
+   * - ``clk``
+     - FF
+     - ``u_issue.gen_lane[5].u_lane.entry_word[4][10]``
+     - 376.8 ps
+   * - ``reg_clk``
+     - SS
+     - ``u_reg_port.reg_rdata[2]``
+     - 145.0 ps
+   * - ``reg_clk``
+     - FF
+     - ``u_reg_port.request``
+     - 87.8 ps
+
+Counted instead from the mean over every register of the engine, the
+reference stands earlier at FF (12.6 ps in the 1.0 build). The inputs must
+meet hold under either reference, so the top pads their hold paths against
+an arrival 15 ps before the budget.
+
 Event word
 ==========
 

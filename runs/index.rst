@@ -400,11 +400,32 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,316
+   * - `make-signoff`_ (eighth run, 1.1 with spares)
+     - cpe_bank
+     - e280778
+     - make signoff, clean
+     - -0.3
+     - -0.3
+     - +8.1
+     - 0
+     - 0
+     - 3,432
+   * - `make-signoff`_ (eighth run, 1.1 with spares)
+     - cpe
+     - e280778
+     - make signoff, clean
+     - +10.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,363
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference
 of flat timing's port budgets, `flat-reference`_, which re-timed the sixth
-run's databases.
+run's databases. The spare stage, the mutants and the crossing ECO of 1.1 are
+recorded in `spare-cells`_, `mutants`_ and `feedthrough-pins`_.
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
@@ -426,3 +447,5 @@ run's databases.
 .. _views-calibration: views-calibration.rst
 .. _top-slew: top-slew.rst
 .. _flat-reference: flat-reference.rst
+.. _spare-cells: spare-cells.rst
+.. _mutants: mutants.rst

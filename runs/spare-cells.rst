@@ -28,7 +28,19 @@ few free rows, so the directory clusters went east of the SRAM band or into
 the free rows at 44.95 and 50.62 um, and the queue's two into the free row at
 82.75 um, 4 to 8 um from their targets.
 
-TOP_STAGE_LINES
+Top, in the same run (first, last and a few of the 17 clusters)::
+
+  [INFO FLW-0940] spares: 3037 row segments open to spares, 0 rows hold crossing buffers
+  [INFO FLW-0943] spares: spare_regs0 at 14.71 21.73 um (target 15.11 15.73 um), clock clk
+  [INFO FLW-0943] spares: spare_reg_port0 at 10.39 23.09 um (target 3.63 23.10 um), clock reg_clk
+  [INFO FLW-0943] spares: spare_issue2 at 90.31 60.62 um (target 95.88 59.20 um), clock clk
+  [INFO FLW-0943] spares: spare_channel_00 at 120.55 99.22 um (target 120.45 102.47 um), clock clk
+  [INFO FLW-0943] spares: spare_channel_70 at 790.15 103.55 um (target 790.58 105.18 um), clock clk
+  [INFO FLW-0944] spares: 272 cells, 34.20 um2, 0.688% of the standard cell area before them
+
+At the top no row holds a crossing buffer, and the clusters stand within
+7 um of their targets (x and y distance added). The register port cluster moved 6.8 um east of its
+target, off the west edge's port buffer band.
 
 Probes before the full run
 ==========================
@@ -63,4 +75,75 @@ moved by ten sites, one input taken off its tie net)::
   SPARES FAIL spare_directory_b20_nor2_0/B moved from spare_directory_b20_low to open
   SPARES FAIL spare_directory_b20_nand2_0: location 36828 36990 became 37368 36990
 
-COST_TABLE
+Cost against 1.0
+================
+
+Figures of the sign-off command in the seventh clean run (c577842, release
+1.0) and the eighth (e280778). Both runs also differ in the packed queue
+array, the route repair on global-route estimates and, at the top, the
+calibrated partition views and the input hold padding, so the table gives
+what 1.1 costs as a whole, and the spares' own share is their area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Spare cells, partition / top
+     - none
+     - 112 (14.08 um2) / 272 (34.20 um2)
+   * - Partition cells, final
+     - 23,504
+     - 23,731
+   * - Partition cell area
+     - 3,402.2 um2
+     - 3,432.5 um2
+   * - Partition utilisation (sign-off)
+     - 56.08%
+     - 56.48%, 56.25% without the spares
+   * - Partition setup, SS
+     - +1.5 ps (a feedthrough)
+     - -0.3 ps (the head_w_flags[60] feedthrough, 55.3 of 55 ps)
+   * - Partition setup inside, FF / TT
+     - +14.5 / +10.2 ps
+     - +12.4 / +8.0 ps
+   * - Partition hold, FF
+     - +9.3 ps
+     - +8.1 ps
+   * - Partition wire length
+     - 188,333 um
+     - 189,475 um (+0.6%)
+   * - Partition IR drop (worst rail)
+     - 0.70%
+     - 0.65%
+   * - Top cells, final
+     - 35,773
+     - 36,254
+   * - Top cell area
+     - 5,315.9 um2
+     - 5,363.1 um2
+   * - Top setup, SS
+     - +5.0 ps
+     - +10.0 ps
+   * - Top hold, FF
+     - +9.2 ps
+     - +9.0 ps
+   * - Top wire length
+     - 329,742 um
+     - 328,518 um
+   * - Top IR drop (worst rail), power
+     - 1.58%, 238.9 mW
+     - 1.60%, 240.0 mW
+   * - Top clock slew TT, port skew
+     - 20.8 ps, 38.5 ps
+     - 27.7 ps, 44.1 ps
+
+The outlines are unchanged (83.322 x 96.120 um and 854.064 x 108.0 um), so
+the partition's outline goal (7,930 to 8,090 um2) still holds at
+8,008.9 um2, and the pin order tables written from the 1.1 databases equal
+those of 1.0 but for their checksum line. The only miss is the partition's
+feedthrough into ``head_w_flags[60]`` (``feedthrough-pins.rst``, release
+1.1), which runs on the track below its pin's; no spare stands within 1.9 um
+of that track.
+
