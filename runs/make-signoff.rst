@@ -590,3 +590,99 @@ On the build folder of this run, ``signoff run signoff/NAME.toml --release``
     SIGNOFF PASS cpe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 So c577842 is release 1.0.
+
+Eighth run (e280778), release 1.1 candidate
+===========================================
+
+``make signoff NUM_CORES=11`` on a fresh clone of e280778 with an empty
+``build/`` carried the spare cells, the packed queue array, the route
+repair on global-route estimates, the threshold swap's full update, the
+top on the partition's calibrated views, the input hold padding and the
+crossing ECO's DRT-1231 retry. The partition reached its GDS in 75 min
+(including a 4 min pause of make between its route repair and crossing ECO,
+while a trial ran beside it; nothing in the clone changed), the top its
+final database in 90 more, the views 17 more, and the sign-off steps
+75 min, 4 h 17 min in all. A first clean run of 62ce326 had stopped in the partition's
+crossing ECO with DRT-1231, which e280778 handles.
+
+Partition::
+
+  ROUTE REPAIR before: setup -10.8 ps, hold 5.7 ps, setup endpoints 31, hold endpoints 0, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup -0.1 ps, hold 8.1 ps, setup endpoints 1, hold endpoints 0, slew violations 0, capacitance violations 0
+  [WARNING FLW-0961] crossing ECO: net4701 routed again for u_ports.fifo_events\[4\]\[36\]$_DFFE_PP_/SE (DRT-1231), attempt 2
+  CROSSING ECO after: worst crossing -0.3 ps, 1 of 566 below 0, setup -0.3 ps, hold 8.1 ps
+  SIGNOFF FAIL cpe_bank (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  fail output_setup/func/SS: -0.000301 ns (at least 0), head_e_flags[52] to head_w_flags[60]; 1 of 634 endpoints miss
+
+The route repair logged no EST-0027. The partition's final database and GDS
+equal those of a 7-thread trial build of the same inputs bit for bit
+(SHA-256 c9422951cba1ff1e... and 7cb26490a2c4b567...).
+
+Top::
+
+  ROUTE REPAIR before: setup -14.9 ps, hold -10.3 ps, setup endpoints 27, hold endpoints 2, slew violations 25, capacitance violations 0
+  ROUTE REPAIR after: setup -6.1 ps, hold 9.0 ps, setup endpoints 2, hold endpoints 0, slew violations 0, capacitance violations 0
+  THRESHOLD SWAP before: setup -6.1 ps, hold 9.0 ps, setup endpoints 2, hold endpoints 0
+  THRESHOLD SWAP pass 1, 78 cells: setup 10.0 ps, hold 9.0 ps, setup endpoints 0, hold endpoints 0
+  THRESHOLD SWAP after: setup 10.0 ps, hold 9.0 ps, setup endpoints 0, hold endpoints 0
+  [INFO FLW-0940] 78 cells swapped to SLVT, 0 kept for hold; SLVT 403 of 35722 cells
+  SIGNOFF FAIL cpe (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pass line of the swap now equals the figure after it. The top fails only
+``levels``, because the partition's own run failed. Setup +10.0 ps at SS,
+hold +9.0 ps at FF, IR drop 1.60% at 240.0 mW, clock slew 27.7 ps at TT,
+port skew 44.1 ps, mutants 30 of 30 and 20 of 20.
+
+Flat timing passed in both modes at both corners, with setup +5.8 ps at SS
+and hold +1.6 ps at FF, against +3.2 ps in 1.0. The worst hold is again a
+head lane from a partition into the top, now from ``u_bank2`` through the
+feedthroughs of ``u_bank1`` and ``u_bank0``::
+
+  u_bank2/u_queue.head_tag[4]$_DFFE_PP_/CLK   336.5 (clock)
+  u_bank0/feedthrough_head_w_tag_32/Y          409.5
+  u_issue.lane_word[113]$_DFF_P_/D             412.4 arrival, 410.7 required, 1.6 slack (MET)
+
+The partition's registers are clocked 67 ps before ``lane_word[113]`` at FF,
+and the path through two feedthroughs takes 76 ps.
+
+The steps that ``make signoff`` now runs after flat timing:
+
+- Views check: every port of both levels within 5 ps of flat timing, at SS
+  and FF, at the SDC load and at 2 and 10 fF (``VIEWS cpe_bank PASS``,
+  ``VIEWS cpe PASS``).
+- Port clock: ``PORT_CLOCK PASS``, with the reference registers of the top's
+  sign-off (``clk`` at 552.2 ps at SS and 376.8 ps at FF after its pin).
+- Port budgets, from the top's reference register and from the engine-wide
+  mean: no endpoint below zero in either. The rx, qh and cr inputs hold
+  +25.2 ps and +7.8 ps at FF, db +26.2 ps and +8.9 ps, where 1.0 read
+  +10.9 ps and -2.6 ps. Their setup slack went from +119.2 to +115.9 ps
+  (top reference).
+- Pin orders written again from both final databases: equal to the
+  committed tables of 1.0 but for the checksum line.
+- Checksums (SHA-256): partition ODB c9422951cba1ff1e..., GDS
+  7cb26490a2c4b567...; top ODB abcb0bc6ff1199dc..., GDS 4efd2d8bbb149b1b....
+- Partition edges against the top's sign-off (``FLAT_EDGES``), failed::
+
+    FLAT func fast edge partition_to_top hold flat 1.6 ps (u_issue.lane_word[113]$_DFF_P_/D), top 13.3 ps (u_issue.lane_word[112]$_DFF_P_/D), difference +11.7 ps
+    FLAT func fast edge top_to_partition hold flat 10.2 ps (u_bank3/reset_n$_DFF_P_/D), top 9.5 ps (u_bank3/rst_n), difference -0.7 ps
+    FLAT func slow edge partition_to_top setup flat 556.3 ps (u_outcomes.credit_return[7]$_SDFF_PN0_/D), top 600.6 ps (u_issue.lane_word[384]$_DFF_P_/D), difference +44.3 ps
+    FLAT func slow edge top_to_partition setup flat 209.1 ps (u_bank7/u_ports.return_tag[7]$_DFFE_PP_/D), top 258.7 ps (u_bank7/evt_w_bank[0]), difference +49.6 ps
+
+  On the 1.0 build, whose top read the uncalibrated abstracts, the same
+  comparison gave hold 3.2 against 12.7 ps and setup 206.0 against 271.7 ps
+  (top to partition). The setup rows compare different endpoints, because
+  the top's report classes an endpoint by the start of its own worst path.
+- Spare check at both levels: 112 and 272 spares, each with its master,
+  place, status, tie and clock nets (``SPARES PASS``).
+
+The reset simulation, both scan shifts (ten top chains of 5,378 bits, and
+the partition's chain of 2,974 flops), the floorplan check and ``check_top``
+(``SLVT 403 of 35722 cells, 1.1%``) passed. The run ended with::
+
+  failed: cpe_bank
+  failed: cpe
+  failed: flat_edges_slow
+  failed: flat_edges_fast
+  signoff: 18 passed, 4 failed
+
+``signoff run --release`` was not run, since neither level passes.

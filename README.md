@@ -13,20 +13,70 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 
 ## State
 
-The design is **signed off**. One `make signoff NUM_CORES=11` on a fresh
-clone of c577842 with an empty `build/` gave **SIGNOFF PASS** for the
-partition `cpe_bank` and for the top `cpe`, and every own script that it
-runs passed: flat timing in both modes at both corners, the four-state reset
-simulation, both scan shifts, the floorplan check and `check_top`
-(`runs/make-signoff.rst`, seventh run). It ended with "signoff: 11 passed,
-0 failed" and took 3 h 55 min. The RTL is frozen at 66788d1 (see the plan,
-section RTL freeze).
+**Release 1.0 (c577842) is the signed-off release.** One `make signoff
+NUM_CORES=11` on a fresh clone of c577842 with an empty `build/` gave
+**SIGNOFF PASS** for the partition `cpe_bank` and for the top `cpe`, and
+every own script that it runs passed (`runs/make-signoff.rst`, seventh run,
+3 h 55 min, "signoff: 11 passed, 0 failed"). On that build, `signoff run
+--release` gave "SIGNOFF PASS cpe_bank: 29 passed" and "SIGNOFF PASS cpe: 30
+passed". The RTL was frozen at 66788d1 (see the plan, section RTL freeze).
+1.0 stays buildable from c577842, and the table below is of that run.
 
-**Release 1.0 is c577842.** On that run's build, `signoff run --release`
-gave SIGNOFF PASS at both levels ("SIGNOFF PASS cpe_bank: 29 passed" and
-"SIGNOFF PASS cpe: 30 passed", `runs/make-signoff.rst`, seventh run).
+**Release 1.1 is built but not signed off.** It adds spare cells at both
+levels for metal-only ECOs and closes the items that 1.0 left open. One
+`make signoff NUM_CORES=11` on a fresh clone of e280778 with an empty
+`build/` (`runs/make-signoff.rst`, eighth run) gave:
 
-The figures below come from that run. `scripts/port_budgets.tcl`,
+* `cpe_bank`: **SIGNOFF FAIL, 27 passed**, on one path. The feedthrough from
+  `head_e_flags[52]` to `head_w_flags[60]` takes 55.3 ps of its 55 ps
+  (setup -0.3 ps at SS). After the crossing ECO it runs one track below its
+  pin's, with three M2 jogs, because nets routed with it took its track
+  back. Three attempts did not close it (`runs/feedthrough-pins.rst`,
+  release 1.1). It stands in `signoff/pending`.
+* `cpe`: **SIGNOFF FAIL, 28 passed**, failing only `levels`, because the
+  partition did not pass. Setup +10.0 ps at SS, hold +9.0 ps at FF, IR drop
+  1.60% at 240.0 mW, mutants 30 of 30.
+* Own scripts in the same run: flat timing passed in both modes at both
+  corners (setup +5.8 ps, hold +1.6 ps at FF), the views check passed
+  (every port of both levels within 5 ps), the port clock and budget
+  figures were written (inputs hold +25.2 ps from the top's reference
+  register and +7.8 ps from the engine-wide mean, against -2.6 ps in 1.0),
+  the pin orders of both levels equal the committed tables of 1.0, and the
+  spare check passed at both levels. The partition-edge comparison failed
+  (below). The reset simulation, both scan shifts and the floorplan
+  and top checks passed. The run took 4 h 17 min and ended with "signoff:
+  18 passed, 4 failed" (both levels and the two edge comparisons).
+
+`signoff run --release` was not run on the 1.1 build, since neither level
+passes.
+
+What 1.1 changes against 1.0:
+
+* Spare cells: 7 clusters of 16 cells in the partition and 17 at the top
+  (two scan flops, a mux bit, ten gates and tie cells each), placed by query
+  after global placement, fixed and carried to GDS (the plan, section Spare
+  cells; `runs/spare-cells.rst`). `scripts/check_spares.tcl` passed at both
+  levels.
+* The top is built and signed off on the partition's calibrated hand-off
+  views (the minimum model at FF), and `scripts/flat_timing.tcl` compares
+  the paths across the partition edges with the top's sign-off.
+* The top's repair pads the link and doorbell inputs' hold by 15 ps, so that
+  they hold under the top's reference register and under the mean over
+  every register of the engine. The reference is defined in the interface,
+  section Port timing.
+* The route repair times the nets that it changes on global-route
+  estimates (no more EST-0027), and the threshold swap reports true slack
+  after each pass (`runs/route-repair.rst`, `runs/threshold-swap.rst`).
+* The queue's `entries` array is declared packed, so the reset simulation
+  reads the design's own files.
+* The engine bench has a `lanes` test, which catches the four lane-buffer
+  mutants that survived 1.0 (`runs/mutants.rst`).
+* `make signoff` also writes the views and runs the views check, the port
+  clock and budget figures, the pin orders against `doc/` and the final
+  checksums. The GDS files carry no dates, so they repeat bit for bit.
+* The crossing ECO routes a net again when the router stops with DRT-1231.
+
+The figures below come from the 1.0 run. `scripts/port_budgets.tcl`,
 `scripts/port_clock.tcl`, `scripts/pin_order.tcl`, `scripts/layout_image.tcl`
 and `make views-check` were then run by hand on the same build folder. The
 commit after the release moves the top's reference register into
@@ -65,10 +115,11 @@ PASS counts as signed off.
 | Liberty abstracts against flat timing | within 5 ps | every port of both levels within 0.7 ps at SS and FF, at the SDC load and at 2 and 10 fF (1,207 partition and 365 top ports) | `make views-check` (by hand, same build) |
 | Sign-off verdict | SIGNOFF PASS | **partition PASS (28 passed), top PASS (29 passed)**; with `--release`, 29 and 30 passed | `signoff` |
 
-Closed: both levels, with the hand-off views (`make views`), the pin orders
-(`doc/pins_cpe.rst`, `doc/pins_cpe_bank.rst`) and the port budgets with
-their measured slack (`doc/budgets.rst`) from this build. `signoff/pending`
-is empty.
+Closed in 1.0: both levels, with the hand-off views (`make views`) and the
+pin orders (`doc/pins_cpe.rst`, `doc/pins_cpe_bank.rst`) from this build.
+The port budget tables in `doc/budgets.rst` are now those of the 1.1 build
+(e280778), which `make signoff` writes. `signoff/pending` holds the three
+open items of 1.1.
 
 The two misses of the sixth run (685511d) are closed in this one:
 
@@ -87,27 +138,35 @@ The two misses of the sixth run (685511d) are closed in this one:
   `scripts/flat_timing.tcl` now keeps the reference register that the top's
   sign-off chose at each mode and corner (`runs/flat-reference.rst`).
 
-Left open, and written down:
+Left open after 1.1, and written down:
 
-* The top's build and sign-off read the partition's own abstracts
-  (`flow/cpe_bank/views.tcl`), which are not calibrated. The hand-off
-  timing models are calibrated to flat timing (`flow/views/calibrate.tcl`,
-  `runs/views-calibration.rst`). Flat timing reads hold +3.2 ps at FF on a
-  partition-to-top path (`u_bank0` head lane into `u_issue.lane_word[31]`)
-  that the top's sign-off, on the abstract, reads at +9.2 ps or more.
-* Mutants survive within the limits, and none has a better test yet. At
-  the top: 6 (`hit_first` stuck at 0 in one lane buffer), 92 and 95
-  (`third_rank` bits stuck at 1) and 99 (`recent_ahead` stuck at 0), all in
-  `rtl/cpe_lane_buffer.sv`. At the partition: 5 (a slot clock gate's test
-  enable inverted, only clock power changes), 25, 91 and 102 (B2 registers
-  changed only while B2 is idle, argued in `runs/partition-bench.rst`), and
-  at release 7 too (an extra SRAM read, caught only by the read-count runs
-  of an extra bench, which a release does not count).
-* The route repair's `repair_design` runs with "EST-0027 no estimated
-  parasitics", so a net that it changes is judged without wires until the
-  next extraction.
+* The partition's `head_w_flags[60]` feedthrough at -0.3 ps, above, and so
+  the top's `levels` check. Both rows are in `signoff/pending`.
+* The top's sign-off and flat timing still disagree across the partition
+  edges: partition-to-top hold at FF is +1.6 ps flat and +13.3 ps in the
+  top's sign-off, 11.7 ps apart (9.5 ps in 1.0), although the top now reads
+  the calibrated models. Top-to-partition hold agrees within 0.7 ps. Flat
+  timing, which passes, stands for those paths (`signoff/pending`,
+  `flat_edges`). Its worst hold, +1.6 ps, is below the +3.2 ps of 1.0: a
+  head lane from `u_bank2` through two feedthroughs into
+  `u_issue.lane_word[113]`, whose register is clocked 67 ps after the
+  partition's at FF.
+* Five partition mutants survive, within the limits (28 of 30, 18 of 20,
+  and 27 of 30 at release). No test can catch them, because no value at the
+  ports or at the SRAM pins that the design uses can change
+  (`runs/mutants.rst`): 5 (a slot clock gate's test enable inverted, only
+  that slot's clock power changes), 25, 91 and 102 (B2 registers changed
+  only while B2 is idle, and every use of them is gated by a valid B2), and
+  7 (an extra read of SRAM 0, whose data nothing uses). Only the read-count
+  runs of an extra bench catch 7; the counter's `bind` cannot join the
+  partition's own bench, which sign-off's design check rejects ("bench
+  reaches inside the design"), so at release it survives.
+* The top's final database repeated between the two clean runs of 1.0
+  (c577842 and b1f1e62, SHA-256 6ec9a6c25b86cd37...), and the partition's
+  between a 7-thread trial and the 11-thread eighth run of 1.1. The top of
+  1.1 was built once, so its repeat at e280778 is not shown yet.
 
-The layout pictures here and in the plan are of this build
+The layout pictures here and in the plan are of the 1.1 build
 (`scripts/layout_image.tcl`).
 
 ## Layout of the repository
