@@ -63,6 +63,7 @@ report_crossings before $before
 set margin 2.0
 set tracks {}
 set rerouted {}
+set raised {}
 dict for {name slack} $before {
   if {$slack >= $margin} {
     continue
@@ -73,6 +74,9 @@ dict for {name slack} $before {
   set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
   lappend tracks [list $layer [expr {([$box yMin] + [$box yMax]) / 2}]]
   dict set rerouted [[$bterm getNet] getName] 1
+  if {$layer eq "M4"} {
+    lappend raised $name
+  }
   puts [format "Crossing %s at %.1f ps on %s" $name $slack $layer]
 }
 set half_track [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
@@ -123,6 +127,35 @@ dict for {name unused} $rerouted {
 # then have no access point left for it. That net's wires are removed too and the route is run
 # again, at most five times.
 source $eco_dir/feedthrough_guides.tcl
+
+# RAISED CROSSINGS
+# A crossing with its pin on M4 that is still near its budget runs on M6 over its row instead,
+# and drops to the pin in the pin's own gcell. M6 has 40% less resistance a micron than M4, and
+# the bank's short wires cannot take its track there.
+foreach name $raised {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [[lindex [$net getITerms] 0] getAvgXY] found buffer_x buffer_y
+  lassign [gcell_span $grid_x [$die xMax] $buffer_x] bx0 bx1
+  lassign [gcell_span $grid_y [$die yMax] $buffer_y] by0 by1
+  lassign [gcell_span $grid_x [$die xMax] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] px0 px1
+  lassign [gcell_span $grid_y [$die yMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] py0 py1
+
+  $net clearGuides
+  for {set below 1} {$below < 6} {incr below} {
+    add_guide $net M$below M[expr {$below + 1}] $bx0 $by0 $bx1 $by1
+  }
+  if {$by0 != $py0} {
+    add_guide $net M5 M5 $bx0 [expr {min($by0, $py0)}] $bx1 [expr {max($by1, $py1)}]
+  }
+  add_guide $net M5 M6 $bx0 $py0 $bx1 $py1
+  add_guide $net M6 M6 [expr {min($bx0, $px0)}] $py0 [expr {max($bx1, $px1)}] $py1
+  add_guide $net M6 M5 $px0 $py0 $px1 $py1
+  add_guide $net M5 M4 $px0 $py0 $px1 $py1
+  add_guide $net M4 M4 $px0 $py0 $px1 $py1
+}
+utl::info FLW 962 "[llength $raised] crossings guided along M6"
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_crossing_eco_drc.rpt -verbose 1} message]
