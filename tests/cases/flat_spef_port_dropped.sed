@@ -1,0 +1,2 @@
+/^head_w_tag\[18\] O$/d
+/^\*P head_w_tag\[18\] O$/d

@@ -1,0 +1,1 @@
+0,/^\*CAP$/s/^\*CAP$/*CAP\n*INDUC/
