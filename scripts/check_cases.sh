@@ -116,6 +116,28 @@ else
   fi
 fi
 
+# FLAT PARASITICS
+# A two-copy strip of three nets, joined once as written and then with each edit. A port that
+# loses its wire passes the join and is left to the timer's annotation check in flat_timing.tcl.
+bash tests/cases/flat_spef_strip.sh "$out/flat_spef"
+join_spef() {
+  python3 scripts/flat_spef.py --top "$out/flat_spef/top.spef" --partition "$1" \
+    --instance u_bank0 --instance u_bank1 --out "$2" || { echo "flat_spef: FAIL"; return 1; }
+}
+if ! join_spef "$out/flat_spef/partition.spef" "$out/flat_spef/clean" > "$out/flat_spef_clean.log" 2>&1; then
+  echo "case flat_spef: the join fails on the clean pair (see $out/flat_spef_clean.log)"
+  failed=1
+fi
+for case in flat_spef_unparsed_line flat_spef_port_dropped flat_spef_port_node_renamed; do
+  sed -f "tests/cases/$case.sed" "$out/flat_spef/partition.spef" > "$out/flat_spef/$case.spef"
+  if cmp -s "$out/flat_spef/partition.spef" "$out/flat_spef/$case.spef"; then
+    echo "case $case: the edit does not apply to the partition SPEF"
+    failed=1
+    continue
+  fi
+  expect_failure "$case" join_spef "$out/flat_spef/$case.spef" "$out/flat_spef/$case"
+done
+
 if [ "$failed" -ne 0 ]; then
   echo "cases: FAIL"
   exit 1
