@@ -348,3 +348,70 @@ A wider M4 wire for the crossing by a non-default rule was started too, but
 in create_ndr cmd") and the rule took the default widths, so that run was
 stopped and judges nothing. The miss stands in ``signoff/pending`` with
 these figures.
+
+Release 1.1: crossings raised to M6
+-----------------------------------
+
+The ECO's own crossings are the ones that were still within 2 ps after the
+route repair, and four of the five have their pins on M4. On M4 they compete
+with the bank's short wires for the pin's track, and every attempt above lost
+that contest. The ECO now guides such a crossing as a via stack at its
+buffer, a column on M5, a run on M6 over the pin's row, and a drop to the
+M4 pin in the pin's own gcell (``flow/cpe_bank/crossing_eco.tcl``, section
+RAISED CROSSINGS). M6 has 11.9 ohm/um against 20.3 on M4 in the platform's
+RC table, and at this height it carries only the crossings.
+
+A wider M4 wire was tried first, with ``create_ndr -width {M4 *2 M6 *2}``
+on the five crossings. The route stopped converging at 35 violations, 30 of
+them "Rect Only" on M4, so that run was stopped.
+
+The trial (16b1d02, 7 threads) started from the route-repair database of
+the e280778 build, where the ECO chose the same 5 crossings and 76 nets::
+
+  [INFO FLW-0960] 5 crossings and 76 nets on their tracks routed again
+  [INFO FLW-0962] 4 crossings guided along M6
+  [WARNING FLW-0961] crossing ECO: net4701 routed again for u_ports.fifo_events\[4\]\[36\]$_DFFE_PP_/SE (DRT-1231), attempt 2
+  CROSSING ECO after: worst crossing 0.7 ps, 0 of 566 below 0, setup 0.7 ps, hold 8.1 ps
+
+The detailed route converged (853, 242, 234, ..., 1, 0 violations). Output
+setup at SS of the five crossings, timed in OpenROAD on the ECO's database
+and SPEF with the flow SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Pin layer
+     - After the route repair (ps)
+     - e280778 ECO (ps)
+     - Raised (ps)
+   * - ``head_w_flags[60]``
+     - M4
+     - -0.1
+     - -0.3
+     - +14.9
+   * - ``head_w_flags[40]``
+     - M4
+     - +1.0
+     - +0.3
+     - +12.1
+   * - ``head_w_flags[48]``
+     - M4
+     - +0.5
+     - +4.7
+     - +10.9
+   * - ``head_w_id[13]``
+     - M4
+     - +2.0
+     - +2.3
+     - +10.4
+   * - ``evt_e_flags[1]``
+     - M6
+     - +0.7
+     - +0.7
+     - +0.7
+
+``head_w_flags[60]`` now has 3 M6, 15 M5 and 8 M4 wire segments. The M6
+crossing ``evt_e_flags[1]`` is left as it was and is the worst at +0.7 ps.
+The sign-off figures of the change come from the ninth clean run
+(``runs/make-signoff.rst``).
