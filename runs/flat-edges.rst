@@ -1,0 +1,124 @@
+=======================================
+Flat timing against the partition views
+=======================================
+
+The top is signed off on the partition's calibrated Liberty views, and
+``scripts/flat_timing.tcl`` times the chip flat with both netlists. In the
+eighth clean run (e280778) the two disagreed by 11.7 ps of hold on the
+partition-to-top paths at FF. We found two causes, one in flat timing and
+one in the views. The first is fixed. The second is understood and stays
+open in ``signoff/pending`` (row ``flat_edges``).
+
+All figures below were taken on the databases, SPEF and views of the eighth
+clean run (``/var/cache/khella/clean12``, e280778), with the scripts of
+725317d.
+
+Parasitics at the partition pins
+================================
+
+Flat timing read the top's SPEF and, under each instance path, the
+partition's. OpenSTA does not join the pieces of a net at a partition pin,
+so a net that crosses one kept only part of its wire. On the head-lane
+feedthrough from ``u_bank1`` into ``u_bank0`` the pieces are 16.46 fF inside
+``u_bank1``, 1.75 fF at the top and 0.39 fF inside ``u_bank0``. The flat
+session saw 6.93 fF of wire, and its wire delay to ``u_bank0``'s buffer was
+6.95 ps, where the partition alone has 13.7 ps to its own pin. Flat timing
+was therefore optimistic for setup and pessimistic for hold at every
+partition port.
+
+``scripts/flat_spef.py`` now writes every net that reaches a partition pin
+as one D_NET (``edges.spef``), joined at the pin, and leaves the other nets
+in copies of the two extractions. Coupling is grounded, as OpenSTA does by
+default. ``flat_timing.tcl`` reads the result and stops with ``FLAT ERROR``
+if any driver with a load is left unannotated or partly annotated::
+
+  flat_spef: 5183 top nets joined with 9090 partition pieces, 566 partition port nets on no top net, 23009 partition and 35268 top nets unchanged
+  FLAT func fast parasitics unannotated 2804 loaded 0 partial 0
+
+The 2804 unannotated drivers have no load (clock load cells, spare outputs,
+unused SRAM read data and register write data). ``test_mode`` is a partition
+port without a wire and is listed by the join.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (e280778)
+     - Joined (725317d)
+   * - Wire on ``u_bank1/head_w_tag_18_feedthrough`` (FF)
+     - 6.93 fF
+     - 18.60 fF
+   * - Its wire delay to ``u_bank0/feedthrough_head_w_tag_32/A`` (FF)
+     - 6.95 ps
+     - 16.27 ps
+   * - Flat setup, func, SS
+     - +5.8 ps
+     - +5.8 ps
+   * - Flat hold, func, FF
+     - +1.6 ps
+     - +8.1 ps
+   * - Run time a corner (wall)
+     - 2 min
+     - 2 min 15 s
+
+Flat hold at FF is now +8.1 ps, against +3.2 ps in 1.0. The 1.0 figure was
+taken with the same loss at the partition pins.
+
+The join was seen to fail on an unparsed line, a dropped port and a renamed
+port node (``tests/cases/flat_spef_*.sed`` on the strip that
+``tests/cases/flat_spef_strip.sh`` writes, run by ``scripts/check_cases.sh``).
+A port whose wire was removed (``tests/cases/flat_spef_port_unwired.sed`` on
+the partition's FF extraction) passes the join, and flat timing then stopped
+with::
+
+  FLAT func fast parasitics unannotated 2804 loaded 0 partial 8
+  FLAT ERROR 0 drivers with loads unannotated and 8 partly annotated
+
+That last case was run once by hand and is not in the case script, because
+it needs a routed build.
+
+The views at the top
+====================
+
+The edge comparison now times flat at the top's worst endpoint of each kind,
+since the two worst endpoints were often different registers::
+
+  FLAT func fast edge partition_to_top hold at u_issue.lane_word[112]$_DFF_P_/D flat 23.3 ps, top 13.3 ps, difference -10.0 ps
+  FLAT func fast edge top_to_partition hold at u_bank3/rst_n flat 10.2 ps, top 9.5 ps, difference -0.7 ps
+  FLAT func slow edge partition_to_top setup at u_issue.lane_word[384]$_DFF_P_/D flat 539.9 ps, top 600.6 ps, difference +60.7 ps
+  FLAT func slow edge top_to_partition setup at u_bank7/evt_w_bank[0] flat 198.3 ps, top 258.7 ps, difference +60.4 ps
+
+The top's sign-off is 10 ps pessimistic on that hold path and 60 ps
+optimistic on the two setup paths. Both setup paths run through six or seven
+feedthroughs and keep more than 190 ps of slack flat. We lined up each path
+in two sessions, one with the views as sign-off reads them and one flat, and
+found no difference in derates, clock uncertainty or reconvergence
+pessimism. The differences come from the calibration
+(``flow/views/calibrate.tcl``):
+
+* The model's arcs are indexed by load only. Calibration drives each input
+  with the SDC's ``BUFx4_ASAP7_75t_R``, which gives the feedthrough buffer
+  about 19 ps of input slew at SS. At the top, a bank's input is driven by
+  its neighbour's 80 um output wire, with 63 to 93 ps. The same
+  ``BUFx12f_ASAP7_75t_SL`` at 22 fF takes 19.6 ps with 18 ps in and 28.4 ps
+  with 63 ps in. Timed alone with the slews that the top delivers, the
+  partition's arcs came out 8.5 to 13.0 ps a stage slower than the view.
+  Summed over the stages this predicts 62.9 ps on the flags chain (59.3
+  seen) and 48.4 ps on the event chain (48.4 seen).
+* The clock port was calibrated with the same driver, which gives a 52 ps
+  slew at the partition's first clock buffer against 24 to 28 ps from the
+  top's tap. The clock-to-output arcs are 7.8 ps late at SS and 0.7 ps at FF.
+* The transition tables stay as ``write_timing_model`` wrote them, at the
+  internal buffer's output. The view gives 17 to 24 ps at a port where the
+  partition has 39 to 92 ps, which makes the receiving register's setup
+  time 8.3 ps too short at ``lane_word[384]``.
+
+Patched copies of the two libraries, with the arcs of these three paths
+shifted to the slews that the top delivers, gave 24.5 against 23.3 ps,
+540.3 against 539.9 ps and 196.2 against 198.3 ps. The rest is about 0.3 ps
+a stage, from fitting the shifts at 5 fF rather than at the top's loads. The
+view flow was not changed. Doing so needs the input slew from the
+neighbouring bank's output at each input, a clock driver like the top's tap,
+and shifted transition tables, and it moves the top's build, so it needs a
+clean run of its own. Until then flat timing stands for the paths across
+the partition edges.
