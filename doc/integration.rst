@@ -90,9 +90,9 @@ arrival over the top logic's own registers, which sign-off names by the
 register nearest it (interface, section Port timing). In the build of
 c577842 (release 1.0) that is ``u_issue.lane_word[215]`` at 543.4 ps at SS
 and ``u_issue.gen_lane[5].u_lane.entry_word[2][8]`` at 369.8 ps at FF after
-the ``clk`` pin. In the build of e280778 (1.1, not signed off) it is
-``u_issue.gen_lane[6].u_lane.entry_word[0][5]`` at 552.2 ps and
-``u_issue.gen_lane[5].u_lane.entry_word[4][10]`` at 376.8 ps. The mean over
+the ``clk`` pin. In the build of release 1.1 (725317d) it is
+``u_issue.cq_data[36]`` at 542.2 ps and
+``u_issue.gen_lane[7].u_lane.entry_id[2][5]`` at 367.7 ps. The mean over
 every register of the engine, the partitions' included, stands earlier (by
 12.6 ps at FF in the 1.0 build), and from 1.1 on the inputs meet hold under
 either reference. The chip must clock the flops that talk to the engine
@@ -448,10 +448,21 @@ minimum one (``read_liberty -max`` and ``-min``), under the SDC's drivers and
 with output loads near 5 fF. On the views of the c577842 build,
 ``scripts/check_views.tcl`` (``make views-check``) found every port of both
 levels within 0.7 ps of
-flat timing at SS and FF, at the SDC's load and at 2 and 10 fF. Chip timing
-may also be run flat, with ``cpe.v`` and ``cpe_bank.v`` linked together and
-the partition's SPEF read once under each ``u_bank0`` to ``u_bank7``, as
-``scripts/flat_timing.tcl`` does for the engine alone.
+flat timing at SS and FF, at the SDC's load and at 2 and 10 fF, and so did
+the release 1.1 build.
+
+The partition's views take no input slew, and they are fitted with the
+SDC's ``BUFx4_ASAP7_75t_R`` on every input and on the clock. Inside the
+engine a bank's inputs are driven by its neighbour's long output wires, so
+on the chained head, status and event lanes the views are optimistic for
+setup at SS by up to 60 ps over six or seven feedthroughs, on paths with
+more than 200 ps of slack. Hold at FF agrees with flat timing within 1 ps
+(``runs/flat-edges.rst``). Chip timing across the partition edges should be
+run flat, with ``cpe.v`` and ``cpe_bank.v`` linked together. Each net that
+crosses a partition pin must then be one parasitic network, because
+OpenSTA does not join a top SPEF to a partition SPEF read with ``-path``.
+``scripts/flat_spef.py`` writes the joined files, and
+``scripts/flat_timing.tcl`` reads them for the engine alone.
 
 Resets
 ======

@@ -245,7 +245,7 @@ it is the mean clock arrival over the top logic's own registers, the
 partitions' registers left out, and sign-off names it by the clock pin of
 the register nearest that mean. The table gives that pin and its insertion
 delay from the ``clk`` or ``reg_clk`` pin, midway between early and late
-arrival, in the build of e280778 (``scripts/port_clock.tcl``).
+arrival, in the build of release 1.1 (725317d, ``scripts/port_clock.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -256,20 +256,20 @@ arrival, in the build of e280778 (``scripts/port_clock.tcl``).
      - Insertion delay
    * - ``clk``
      - SS
-     - ``u_issue.gen_lane[6].u_lane.entry_word[0][5]``
-     - 552.2 ps
+     - ``u_issue.cq_data[36]``
+     - 542.2 ps
    * - ``clk``
      - FF
-     - ``u_issue.gen_lane[5].u_lane.entry_word[4][10]``
-     - 376.8 ps
+     - ``u_issue.gen_lane[7].u_lane.entry_id[2][5]``
+     - 367.7 ps
    * - ``reg_clk``
      - SS
      - ``u_reg_port.reg_rdata[2]``
-     - 145.0 ps
+     - 145.8 ps
    * - ``reg_clk``
      - FF
      - ``u_reg_port.request``
-     - 87.8 ps
+     - 88.4 ps
 
 Counted instead from the mean over every register of the engine, the
 reference stands earlier at FF (12.6 ps in the 1.0 build). The inputs must

@@ -3,7 +3,7 @@ cpe_bank pin order
 
 The ``cpe_bank`` layout is 83.322 x 96.120 um and has 1208 signal pins. The supply pins are the straps of the LEF abstract and are not listed.
 
-This file is written by scripts/pin_order.tcl from build/cpe_bank/final.odb (SHA-256 37e06c0c46b40c23...). It is regenerated with ``make pin-orders`` and is not edited by hand.
+This file is written by scripts/pin_order.tcl from build/cpe_bank/final.odb (SHA-256 f0231966c6db10ae...). It is regenerated with ``make pin-orders`` and is not edited by hand.
 
 Edges
 -----

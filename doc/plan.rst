@@ -783,7 +783,7 @@ sites, are fixed, and tie to the power rails.
   among the qh registers and repeaters. The channel clusters stand 93.4 um
   apart, so every point of the channel is within 47 um of one.
 
-In the eighth clean run (e280778) the spares add 14.08 um\ :sup:`2` to the
+In the ninth clean run (725317d, release 1.1) the spares add 14.08 um\ :sup:`2` to the
 partition (0.43% of its cell area, utilisation 56.48% at sign-off against
 56.25% without them) and 34.20 um\ :sup:`2` to the top (0.69%). Neither
 outline moves.

@@ -122,3 +122,62 @@ neighbouring bank's output at each input, a clock driver like the top's tap,
 and shifted transition tables, and it moves the top's build, so it needs a
 clean run of its own. Until then flat timing stands for the paths across
 the partition edges.
+
+Ninth clean run
+===============
+
+In the ninth clean run (725317d), with the joined parasitics, hold at FF
+agrees at both kinds of edge and setup at SS still differs by 60 ps::
+
+  FLAT func fast edge partition_to_top hold at u_issue.lane_word[36]$_DFF_P_/D flat 12.3 ps, top 12.6 ps, difference +0.3 ps
+  FLAT func fast edge top_to_partition hold at u_bank3/rst_n flat 15.1 ps, top 14.1 ps, difference -0.9 ps
+  FLAT func slow edge partition_to_top setup at u_issue.lane_word[386]$_DFF_P_/D flat 535.8 ps, top 595.6 ps, difference +59.8 ps
+  FLAT func slow edge top_to_partition setup at u_bank7/evt_w_bank[0] flat 205.7 ps, top 266.6 ps, difference +60.9 ps
+
+Calibration at the top's drive
+==============================
+
+A calibration that drives the clock with ``BUFx16f_ASAP7_75t_L``, drives
+each input that a neighbouring bank feeds with the flat slew at that bank's
+matching output, adds input slew as a second table index (fitted from two
+flat sessions 40 ps of slew apart), shifts the transition tables and fits
+the inputs on their capture paths alone was tried in a separate working
+copy, on the e280778 build's partition, with the views check run on it at
+slow and fast (1207 ports, none beyond 5 ps, largest difference 0.7 ps).
+The top was timed with the new views in a plain ``sta`` session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Flat (ps)
+     - Views as built (ps)
+     - Views at the top's drive (ps)
+   * - FF hold ``u_issue.lane_word[112]``
+     - 23.3
+     - 13.3
+     - 23.8
+   * - SS setup ``u_issue.lane_word[384]``
+     - 539.9
+     - 600.7
+     - 538.3
+   * - SS setup ``u_bank7/evt_w_bank[0]``
+     - 198.3
+     - 258.7
+     - 198.1
+   * - FF hold ``u_bank3/rst_n``
+     - 10.2
+     - 9.5
+     - 11.1
+
+Over the 40 worst endpoints of each kind, 26, 26, 39 and 8 were within
+1 ps of flat, against 0, 0, 11 and 3. Outliers remain at SS
+(``u_bank5/evt_w_bank[0]`` -6.2 ps) and at ``u_bank0``'s west inputs at FF
+(the top up to 4.4 ps optimistic, on endpoints with more than 44 ps of hold
+slack). The change moves the top's build and has not been through ``make
+views``, the top's flow or the sign-off command, which has not read
+two-index tables from this project, so it is not in the release.
+
+The edge comparison follows a flat path through the partition pin to any
+endpoint. For a pin that is both fed through and captured, that can be a
+different path from the one the top's view judges there.

@@ -420,12 +420,33 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,363
+   * - `make-signoff`_ (ninth run, release 1.1)
+     - cpe_bank
+     - 725317d
+     - make signoff, clean
+     - +0.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,432
+   * - `make-signoff`_ (ninth run, release 1.1)
+     - cpe
+     - 725317d
+     - make signoff, clean
+     - +6.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,346
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference
 of flat timing's port budgets, `flat-reference`_, which re-timed the sixth
 run's databases. The spare stage, the mutants and the crossing ECO of 1.1 are
-recorded in `spare-cells`_, `mutants`_ and `feedthrough-pins`_.
+recorded in `spare-cells`_, `mutants`_ and `feedthrough-pins`_, and the
+comparison of flat timing with the views at the top in `flat-edges`_.
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
@@ -449,3 +470,4 @@ recorded in `spare-cells`_, `mutants`_ and `feedthrough-pins`_.
 .. _flat-reference: flat-reference.rst
 .. _spare-cells: spare-cells.rst
 .. _mutants: mutants.rst
+.. _flat-edges: flat-edges.rst

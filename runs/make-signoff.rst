@@ -686,3 +686,136 @@ the partition's chain of 2,974 flops), the floorplan check and ``check_top``
   signoff: 18 passed, 4 failed
 
 ``signoff run --release`` was not run, since neither level passes.
+
+Ninth run (725317d), release 1.1
+================================
+
+``make signoff NUM_CORES=11`` on a fresh clone of 725317d with an empty
+``build/`` carried the raised crossings of the partition's crossing ECO and
+flat timing on joined edge parasitics. The partition reached its GDS in
+74 min, the top its final database in 76 more, the views 14 more, and the
+sign-off steps 60 min, 3 h 48 min in all.
+
+The partition's own sign-off on the run's database, started by hand while
+the top was built, failed only because two pending rows had nothing left
+under them::
+
+  fail pending/output_setup/func/SS: nothing fails under the pending row cpe_bank:slack:output_setup/func/SS: remove the row
+
+So the clone was moved to 89ba1c9, which drops the rows
+``cpe_bank:slack:output_setup/func/SS`` and ``cpe:levels``, before its
+sign-off steps began. Between 725317d and 89ba1c9 only
+``signoff/pending``, ``scripts/check_cases.sh``, ``tests/cases`` and
+``runs/`` changed, none of which a layout reads. The budget tables name
+89ba1c9 for that reason.
+
+Partition::
+
+  ROUTE REPAIR before: setup -10.8 ps, hold 5.7 ps, setup endpoints 31, hold endpoints 0, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup -0.1 ps, hold 8.1 ps, setup endpoints 1, hold endpoints 0, slew violations 0, capacitance violations 0
+  [INFO FLW-0962] 4 crossings guided along M6
+  [WARNING FLW-0961] crossing ECO: net4701 routed again for u_ports.fifo_events\[4\]\[36\]$_DFFE_PP_/SE (DRT-1231), attempt 2
+  CROSSING ECO after: worst crossing 0.7 ps, 0 of 566 below 0, setup 0.7 ps, hold 8.1 ps
+  SIGNOFF PASS cpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst output is now the M6 crossing ``evt_w_flags[1]`` to
+``evt_e_flags[1]`` at +0.7 ps, and the worst path inside +5.9 ps. Hold is
++8.1 ps at FF.
+
+Top::
+
+  ROUTE REPAIR before: setup -9.2 ps, hold -9.8 ps, setup endpoints 10, hold endpoints 2, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup 0.3 ps, hold 8.5 ps, setup endpoints 0, hold endpoints 0, slew violations 0, capacitance violations 0
+  THRESHOLD SWAP pass 1, 48 cells: setup 6.6 ps, hold 8.7 ps, setup endpoints 0, hold endpoints 0
+  [INFO FLW-0940] 48 cells swapped to SLVT, 0 kept for hold; SLVT 302 of 35520 cells
+  SIGNOFF PASS cpe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +6.6 ps at SS, hold +9.3 ps at FF, removal +16.4 ps, slew 273.6 ps at
+SS, IR drop 1.70% at 240.0 mW, clock slew 24.0 ps at TT, port skew 30.8 ps
+at FF in the functional mode, mutants 30 of 30 and 20 of 20.
+
+Own steps:
+
+- Flat timing passed in both modes at both corners: setup +5.9 ps at SS,
+  hold +8.1 ps at FF (inside ``u_bank7``, ``u_queue.load_id[5]`` to
+  ``load_id[4]``), against +3.2 ps in 1.0, which was timed without the
+  partitions' port wires (``runs/flat-edges.rst``).
+- Views check: every port of both levels within 5 ps (``VIEWS cpe_bank
+  PASS``, ``VIEWS cpe PASS``).
+- Port clock: ``PORT_CLOCK PASS``. The reference registers of the top's
+  sign-off are ``u_issue.cq_data[36]`` (542.2 ps at SS) and
+  ``u_issue.gen_lane[7].u_lane.entry_id[2][5]`` (367.7 ps at FF).
+- Port budgets: no endpoint below zero from either reference. The rx, qh and
+  cr inputs hold +23.7 ps at FF from the top's reference register and
+  +17.3 ps from the engine-wide mean, db +24.9 and +18.5 ps.
+- Pin orders written again from both final databases equal the tables of
+  1.0 but for the checksum line, and the outlines are unchanged.
+- Spare check at both levels (112 and 272 spares) and ``check_top``
+  (``SLVT 302 of 35520 cells, 0.9%``) passed, and so did the reset
+  simulation, both scan shifts and the floorplan check.
+- Checksums (SHA-256): partition ODB f0231966c6db10ae..., GDS
+  34089232faf232b8...; top ODB ffb07b8e1f8df980..., GDS 822dc097f6f234b5....
+- Partition edges against the top's sign-off: hold at FF now agrees, setup
+  at SS does not::
+
+    FLAT func fast edge partition_to_top hold at u_issue.lane_word[36]$_DFF_P_/D flat 12.3 ps, top 12.6 ps, difference +0.3 ps
+    FLAT func fast edge top_to_partition hold at u_bank3/rst_n flat 15.1 ps, top 14.1 ps, difference -0.9 ps
+    FLAT func slow edge partition_to_top setup at u_issue.lane_word[386]$_DFF_P_/D flat 535.8 ps, top 595.6 ps, difference +59.8 ps
+    FLAT func slow edge top_to_partition setup at u_bank7/evt_w_bank[0] flat 205.7 ps, top 266.6 ps, difference +60.9 ps
+
+The run ended with::
+
+  failed: flat_edges_slow
+  signoff: 21 passed, 1 failed
+
+Release
+-------
+
+From the project's folder, with ``build/`` linked to this run's build
+folder and its record in ``runs/signoff.csv``, ``signoff run
+signoff/NAME.toml --release`` (``-j 5`` for the partition, ``-j 6`` for the
+top, each with its own ``--out``) gave::
+
+  SIGNOFF PASS cpe_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cpe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs were made at 6bcd6ff, which adds this record to 89ba1c9.
+Release 1.1 is tagged ``v1.1`` on the commit that brings this record and
+the README. No layout input changed from 725317d to that commit.
+
+.. list-table:: Release 1.1 against 1.0
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (c577842, seventh run)
+     - 1.1 (725317d, ninth run)
+   * - Partition setup at SS, inside / at the outputs
+     - +4.3 / +1.5 ps
+     - +5.9 / +0.7 ps
+   * - Partition hold at FF
+     - +9.3 ps
+     - +8.1 ps
+   * - Partition cells, SLVT
+     - 23,504, 956
+     - 23,731, 925
+   * - Partition utilisation, IR drop
+     - 56.08%, 0.70%
+     - 56.48%, 0.65%
+   * - Top setup at SS, hold at FF
+     - +5.0, +9.2 ps
+     - +6.6, +9.3 ps
+   * - Top cells, SLVT
+     - 35,275, 335
+     - 35,520, 302
+   * - Top IR drop, power
+     - 1.58% at 238.9 mW
+     - 1.70% at 240.0 mW
+   * - Top wire length
+     - 329,742 um
+     - 326,954 um
+   * - Flat timing, setup SS / hold FF
+     - +5.0 / +3.2 ps (port wires missing)
+     - +5.9 / +8.1 ps
+   * - Mutants, top
+     - 29 of 30, 17 of 20
+     - 30 of 30, 20 of 20
