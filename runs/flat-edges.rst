@@ -176,7 +176,8 @@ Over the 40 worst endpoints of each kind, 26, 26, 39 and 8 were within
 (the top up to 4.4 ps optimistic, on endpoints with more than 44 ps of hold
 slack). The change moves the top's build and has not been through ``make
 views``, the top's flow or the sign-off command, which has not read
-two-index tables from this project, so it is not in the release.
+two-index tables from this project, so it is not in the release. It
+stands on the branch ``views-top-drive`` (6fffcb7), based on cf6ba10.
 
 The edge comparison follows a flat path through the partition pin to any
 endpoint. For a pin that is both fed through and captured, that can be a
