@@ -783,6 +783,25 @@ The release runs were made at 6bcd6ff, which adds this record to 89ba1c9.
 Release 1.1 is tagged ``v1.1`` on the commit that brings this record and
 the README. No layout input changed from 725317d to that commit.
 
+Repeat
+------
+
+The top was built a second time from the same inputs, in a fresh clone of
+725317d that held copies of this run's partition build and views and no
+``build/cpe``: ``make top-final NUM_CORES=11`` (4 to 11 cores by affinity
+while it ran). Every stage's database equals this run's, and so do the
+final ones (SHA-256)::
+
+  grt.odb            a2d9d13fab399a88   a2d9d13fab399a88
+  detail_routed.odb  5c27db033ab9f0ef   5c27db033ab9f0ef
+  routed.odb         f690793894d6f834   f690793894d6f834
+  final.odb          ffb07b8e1f8df980   ffb07b8e1f8df980
+  6_final.gds        822dc097f6f234b5   822dc097f6f234b5
+
+The synthesized netlists differ only in the source paths of their ``src``
+attributes, which name the clone's folder. So the top repeats at a pinned
+thread count, as the partition does.
+
 .. list-table:: Release 1.1 against 1.0
    :header-rows: 1
 

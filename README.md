@@ -100,7 +100,9 @@ from `signoff run` of each level unless another script is named.
 
 The final databases' SHA-256 digits from this run are: partition ODB
 f0231966c6db10ae, GDS 34089232faf232b8; top ODB ffb07b8e1f8df980, GDS
-822dc097f6f234b5. The port budget tables in `doc/budgets.rst` and the pin
+822dc097f6f234b5. A second build of the top from the same inputs at 11
+threads gave the same ODB and GDS (`runs/make-signoff.rst`, ninth run,
+Repeat), and the partition's database has repeated across thread counts. The port budget tables in `doc/budgets.rst` and the pin
 orders are from this build.
 
 Left open after 1.1, and written down:
@@ -125,9 +127,6 @@ Left open after 1.1, and written down:
   runs of an extra bench catch 7; the counter's `bind` cannot join the
   partition's own bench, which sign-off's design check rejects ("bench
   reaches inside the design"), so at release it survives.
-* The partition's final database repeats between thread counts (a 7-thread
-  trial and the 11-thread eighth run). The top's repeat at 11 threads is
-  recorded in `runs/make-signoff.rst` (ninth run, Repeat).
 
 The layout pictures here and in the plan are of the 1.1 build
 (`scripts/layout_image.tcl`).
