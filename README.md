@@ -102,8 +102,9 @@ The final databases' SHA-256 digits from this run are: partition ODB
 f0231966c6db10ae, GDS 34089232faf232b8; top ODB ffb07b8e1f8df980, GDS
 822dc097f6f234b5. A second build of the top from the same inputs at 11
 threads gave the same ODB and GDS (`runs/make-signoff.rst`, ninth run,
-Repeat), and the partition's database has repeated across thread counts. The port budget tables in `doc/budgets.rst` and the pin
-orders are from this build.
+Repeat), and the partition's database has repeated across thread counts.
+The port budget tables in `doc/budgets.rst` and the pin orders are from
+this build.
 
 Left open after 1.1, and written down:
 
