@@ -440,27 +440,77 @@ databases into ``build/views/cpe/`` and ``build/views/cpe_bank/``.
      - Constraints of each mode, with each port budget naming its reference
        register
 
-The Liberty abstracts are calibrated to the derated flat timing of their
-level at every port (``flow/views/calibrate.tcl``), because
-``write_timing_model`` ignores the derates and keeps one table an arc. Read
+Each Liberty abstract is built from the derated flat timing of its level
+(``flow/views/calibrate.tcl``), since ``write_timing_model`` ignores the
+derates, keeps one table an arc, indexes every arc by load alone and gives
+the slew of the last cell rather than the slew at the port. Read
 ``NAME_CORNER.lib`` as the maximum library and ``NAME_CORNER_min.lib`` as the
-minimum one (``read_liberty -max`` and ``-min``), under the SDC's drivers and
-with output loads near 5 fF. On the views of the c577842 build,
-``scripts/check_views.tcl`` (``make views-check``) found every port of both
-levels within 0.7 ps of
-flat timing at SS and FF, at the SDC's load and at 2 and 10 fF, and so did
-the release 1.1 build.
+minimum one (``read_liberty -max`` and ``-min``). Both hold setup and hold
+constraints, and a single library of a corner can stand alone.
 
-The partition's views take no input slew, and they are fitted with the
-SDC's ``BUFx4_ASAP7_75t_R`` on every input and on the clock. Inside the
-engine a bank's inputs are driven by its neighbour's long output wires, so
-on the chained head, status and event lanes the views are optimistic for
-setup at SS by up to 60 ps over six or seven feedthroughs, on paths with
-more than 200 ps of slack. Hold at FF agrees with flat timing within 1 ps
-(``runs/flat-edges.rst``). Chip timing across the partition edges should be
-run flat, with ``cpe.v`` and ``cpe_bank.v`` linked together. Each net that
-crosses a partition pin must then be one parasitic network, because
-OpenSTA does not join a top SPEF to a partition SPEF read with ``-path``.
+Every arc is a table, as in a characterized cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Arc
+     - First index
+     - Second index
+   * - Input to output (feedthroughs)
+     - Input slew: 10, 40, 80 and 140 ps
+     - Output load, the tool's seven points
+   * - Clock to output
+     - Clock slew at the clock pin
+     - Output load
+   * - Setup and hold
+     - Data slew: 10, 40, 80 and 140 ps
+     - Clock slew at the clock pin
+   * - Output transition
+     - As the arc's delay
+     - As the arc's delay
+
+The data axis runs from the SDC driver's slew (10 to 25 ps) past the 63 to
+93 ps that a bank's input gets from its neighbour's output wire inside the
+engine. Each point is timed flat with every data input driven by a ramp of
+that slew. The clock pin is driven by four buffers of the kit in turn
+(``BUFx16f_ASAP7_75t_L``, ``BUFx8_ASAP7_75t_R``, the SDC's
+``BUFx4_ASAP7_75t_R`` and ``BUFx2_ASAP7_75t_R``), and the clock axis holds
+the slews that they give at the pin's capacitance (15.7 to 81.2 ps at SS,
+9.2 to 37.3 ps at FF for ``cpe_bank``). Buffers are used rather than
+ramps, because the partition's clock net is resistive and a driver sees
+less of it than the lumped pin capacitance, which a ramp at the pin leaves
+out (up to 4.7 ps of port slack at SS with the SDC's driver). The top's clock
+tap gives 24 to 28 ps at a partition's clock pin at SS, inside the axis. A
+constraint is the sum of its change over each axis, because the data and
+clock paths of an input meet only at the capturing register. Output tables
+follow the load linearly between fits at the SDC's 5 fF and at 20 fF.
+
+The views hold within the axes and at loads from 2 to 20 fF. Outside them
+Liberty extrapolates linearly. They leave out:
+
+* The clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``),
+  which stay scalar at the tool's ideal clock edge. The top's clock balance
+  reads them as the partition's insertion delay.
+* Arcs of one output from several inputs, or from an input and the clock,
+  which share the shift of the output's worst path.
+* Coupling between ports and any change of derate with the path's depth,
+  since every figure is timed with the SDC's flat derates.
+* A data driver's shielding by the input wire, which the clock axis takes
+  in. With the SDC's driver on every input the views stay within 2 ps of
+  flat timing.
+
+``scripts/check_views.tcl`` (``make views-check``) times every port of each
+level flat and on its abstract at SS and FF, at the SDC's load and at 2 and
+10 fF, once with the SDC's driver on every input and once with every data
+input at 100 ps and the clock driven by ``BUFx10_ASAP7_75t_R`` (25 ps at
+SS). It fails if any port differs by more than 5 ps. The run that gives the
+current figures is named in the README.
+
+Chip timing across the partition edges can also be run flat, with
+``cpe.v`` and ``cpe_bank.v`` linked together. Each net that crosses a
+partition pin must then be one parasitic network, because OpenSTA does not
+join a top SPEF to a partition SPEF read with ``-path``.
 ``scripts/flat_spef.py`` writes the joined files, and
 ``scripts/flat_timing.tcl`` reads them for the engine alone.
 

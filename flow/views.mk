@@ -91,15 +91,17 @@ $(eval $(call stamp,views_cpe_timing,$(VIEW_DB_cpe) $(VIEWS_CPE)/cpe_slow.spef $
 $(STAMPS)/views_cpe_bank_timing.sha: $(VIEWS_BANK)/cpe_bank.lef
 $(STAMPS)/views_cpe_timing.sha: $(VIEWS_CPE)/cpe.lef $(VIEWS_BANK)/cpe_bank.lef
 
-$(call VIEW_MODELS,cpe_bank) &: $(STAMPS)/views_cpe_bank_timing.sha
-	$(call view_timing,cpe_bank,slow)
-	$(call view_timing,cpe_bank,typical)
-	$(call view_timing,cpe_bank,fast)
+# Each corner is a target of its own, so that views-models can run the corners side by side.
+define view_corner
+$(VIEWS)/$(1)/$(1)_$(2).lib $(VIEWS)/$(1)/$(1)_$(2)_min.lib &: $(STAMPS)/views_$(1)_timing.sha
+	$$(call view_timing,$(1),$(2))
+endef
+$(foreach level,cpe_bank cpe,$(foreach corner,slow typical fast,$(eval $(call view_corner,$(level),$(corner)))))
 
-$(call VIEW_MODELS,cpe) &: $(STAMPS)/views_cpe_timing.sha
-	$(call view_timing,cpe,slow)
-	$(call view_timing,cpe,typical)
-	$(call view_timing,cpe,fast)
+# The top's flat sessions take minutes each, so its three corners run at once.
+.PHONY: views-models
+views-models: $(call VIEW_MODELS,cpe_bank)
+	$(MAKE) --no-print-directory -j3 $(call VIEW_MODELS,cpe)
 
 # MODE CONSTRAINTS
 define view_constraints
@@ -121,13 +123,14 @@ $(VIEWS_CPE)/cpe_func.sdc $(VIEWS_CPE)/cpe_shift.sdc &: $(STAMPS)/views_cpe_cons
 	$(call view_constraints,cpe,func)
 	$(call view_constraints,cpe,shift)
 
-views: $(foreach level,cpe_bank cpe,$(addprefix $(VIEWS)/$(level)/$(level),.lef _func.sdc _shift.sdc) $(call VIEW_MODELS,$(level)))
+views: $(foreach level,cpe_bank cpe,$(addprefix $(VIEWS)/$(level)/$(level),.lef _func.sdc _shift.sdc)) views-models
 
 # ABSTRACTS AGAINST FLAT TIMING
+# A flat session of the top takes 3.6 GB, so six run at once.
 views-check: views
-	CHECK_DESIGN=cpe_bank CHECK_VIEWS=$(VIEWS) CHECK_WORK=$(BUILD)/ownchecks/views/cpe_bank \
+	CHECK_DESIGN=cpe_bank CHECK_VIEWS=$(VIEWS) CHECK_WORK=$(BUILD)/ownchecks/views/cpe_bank CHECK_JOBS=6 \
 	  sta -no_init -exit scripts/check_views.tcl
-	CHECK_DESIGN=cpe CHECK_VIEWS=$(VIEWS) CHECK_WORK=$(BUILD)/ownchecks/views/cpe \
+	CHECK_DESIGN=cpe CHECK_VIEWS=$(VIEWS) CHECK_WORK=$(BUILD)/ownchecks/views/cpe CHECK_JOBS=6 \
 	  sta -no_init -exit scripts/check_views.tcl
 
 # PIN ORDERS

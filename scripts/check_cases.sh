@@ -116,6 +116,22 @@ else
   fi
 fi
 
+# The same abstract with every table over data slew cut back to its first row, as a view indexed
+# by load alone would be. The check must miss at the high input slew.
+if [ -s "$views/cpe_bank_slow.lib" ]; then
+  mkdir -p "$out/views_flat_slew"
+  for suffix in "" _min; do
+    python3 tests/cases/views_flat_slew.py "$views/cpe_bank_slow$suffix.lib" \
+      "$out/views_flat_slew/cpe_bank_slow$suffix.lib" || failed=1
+  done
+  expect_failure views_flat_slew env FLOW_HOME=$flow_home CHECK_DESIGN=cpe_bank CHECK_VIEWS=$out/views \
+    CHECK_MODELS=$out/views_flat_slew CHECK_CORNERS=slow CHECK_WORK=$out/views_flat_slew sta -no_init -exit scripts/check_views.tcl
+  if ! grep -q "^MISS slow .*(SDC load, inputs at 100 ps" "$out/views_flat_slew.log"; then
+    echo "case views_flat_slew: the check failed without a miss at the high input slew"
+    failed=1
+  fi
+fi
+
 # FLAT PARASITICS
 # A two-copy strip of three nets, joined once as written and then with each edit. A port that
 # loses its wire passes the join and is left to the timer's annotation check in flat_timing.tcl.
