@@ -117,7 +117,10 @@ else
 fi
 
 # The same abstract with every table over data slew cut back to its first row, as a view indexed
-# by load alone would be. The check must miss at the high input slew.
+# by load alone would be. The check must miss on the evt_e_tag feedthroughs at the high input
+# slew, where the clean abstract does not. The placed database has no clock tree, and one buffer
+# on the clock net of every register is far off the clock axis, so ports timed from the clock
+# miss at the high drive on the clean abstract too and are not judged here.
 if [ -s "$views/cpe_bank_slow.lib" ]; then
   mkdir -p "$out/views_flat_slew"
   for suffix in "" _min; do
@@ -126,8 +129,8 @@ if [ -s "$views/cpe_bank_slow.lib" ]; then
   done
   expect_failure views_flat_slew env FLOW_HOME=$flow_home CHECK_DESIGN=cpe_bank CHECK_VIEWS=$out/views \
     CHECK_MODELS=$out/views_flat_slew CHECK_CORNERS=slow CHECK_WORK=$out/views_flat_slew sta -no_init -exit scripts/check_views.tcl
-  if ! grep -q "^MISS slow .*(SDC load, inputs at 100 ps" "$out/views_flat_slew.log"; then
-    echo "case views_flat_slew: the check failed without a miss at the high input slew"
+  if ! grep -q "^MISS slow evt_e_tag.*(SDC load, inputs at 100 ps" "$out/views_flat_slew.log"; then
+    echo "case views_flat_slew: the check failed without an evt_e_tag miss at the high input slew"
     failed=1
   fi
 fi
