@@ -105,13 +105,13 @@ views-models: $(call VIEW_MODELS,cpe_bank)
 
 # MODE CONSTRAINTS
 define view_constraints
-VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(VIEW_DB_$(1)) \
+VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEWS)/$(1) VIEW_WORK=$(VIEWS_LOGS) VIEW_DB=$(VIEW_DB_$(1)) \
 	  VIEW_SPEF=$(VIEWS)/$(1)/$(1)_slow.spef VIEW_SDC=constraints/$(1)_$(2).sdc VIEW_LIBS="$(VIEW_LIBS_$(1)_slow)" \
 	  $(VIEW_SESSION) -log $(VIEWS_LOGS)/$(1)_$(2).log flow/views/constraints.tcl
 endef
 
-$(eval $(call stamp,views_cpe_bank_constraints,$(VIEW_DB_cpe_bank) $(VIEWS_BANK)/cpe_bank_slow.spef constraints/cpe_bank_func.sdc constraints/cpe_bank_shift.sdc flow/views/constraints.tcl $$(VIEW_LIBS_cpe_bank_slow)))
-$(eval $(call stamp,views_cpe_constraints,$(VIEW_DB_cpe) $(VIEWS_CPE)/cpe_slow.spef constraints/cpe_func.sdc constraints/cpe_shift.sdc flow/views/constraints.tcl $$(VIEW_LIBS_cpe_slow)))
+$(eval $(call stamp,views_cpe_bank_constraints,$(VIEW_DB_cpe_bank) $(VIEWS_BANK)/cpe_bank_slow.spef constraints/cpe_bank_func.sdc constraints/cpe_bank_shift.sdc flow/views/constraints.tcl scripts/clock_gate_library.tcl $$(VIEW_LIBS_cpe_bank_slow)))
+$(eval $(call stamp,views_cpe_constraints,$(VIEW_DB_cpe) $(VIEWS_CPE)/cpe_slow.spef constraints/cpe_func.sdc constraints/cpe_shift.sdc flow/views/constraints.tcl scripts/clock_gate_library.tcl $$(VIEW_LIBS_cpe_slow)))
 $(STAMPS)/views_cpe_bank_constraints.sha: $(VIEWS_BANK)/cpe_bank.lef
 $(STAMPS)/views_cpe_constraints.sha: $(VIEWS_CPE)/cpe.lef
 

@@ -182,3 +182,163 @@ stands on the branch ``views-top-drive`` (6fffcb7), based on cf6ba10.
 The edge comparison follows a flat path through the partition pin to any
 endpoint. For a pin that is both fed through and captured, that can be a
 different path from the one the top's view judges there.
+
+Forty endpoints through the same pins
+=====================================
+
+The comparison above judged one endpoint of each kind and let the flat path
+run through any partition pin to it. A pin that is both fed through and
+captured could then be matched with a flat path to another register than
+the one that the view's arc stands for. ``FLAT_EDGES`` now takes the 40
+worst endpoints of each kind from the top's ``sta.tsv`` (distinct
+endpoints, by slack) and times each one flat through exactly the partition
+pins of the top's own path. Setup is compared at SS and hold at FF, in both
+modes, and ``scripts/signoff.sh`` runs the four steps
+``flat_edges_MODE_CORNER``.
+
+The top's paths come from a second session, ``scripts/edge_paths.tcl``,
+which reads the top's final database, SPEF, libraries (with the sign-off's
+own copies of the sequential ones), SDC and analysis settings as its
+sign-off does. Each endpoint is timed from the start that ``sta.tsv`` names
+and must come out within 0.5 ps of the report's slack, or the run stops
+with ``FLAT ERROR``. The flat path then runs:
+
+* from the top's start point, or from every register of the partition
+  instance where the top's path starts at a partition output,
+* through every partition pin of the top's path, in order,
+* to the top's endpoint, or to any endpoint inside the partition instance
+  where the top's path ends at a partition pin, so that it never continues
+  through a feedthrough.
+
+The top may be at most 5 ps optimistic (top slack less flat slack) at every
+compared endpoint. All runs were made on the ninth clean run's build
+(725317d) with 4 threads. The views session agreed with ``sta.tsv`` to
+0.00 ps at all 320 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Kind
+     - Compared
+     - Largest optimism (ps)
+     - Largest pessimism (ps)
+     - Verdict
+   * - func SS
+     - partition to top
+     - 40
+     - +64.7 ``u_issue.lane_word[387]``
+     - +34.5 ``u_issue.lane_trim_id[42]``
+     - FAIL
+   * - func SS
+     - top to partition
+     - 40
+     - +98.5 ``u_bank7/ret_w_op``
+     - +39.8 ``u_bank5/evt_w_bank[0]``
+     - FAIL
+   * - func FF
+     - partition to top
+     - 40
+     - +0.3 ``u_issue.lane_word[34]``
+     - -6.7 ``u_issue.lane_trim[1]``
+     - PASS
+   * - func FF
+     - top to partition
+     - 40
+     - -0.8 ``u_bank6/rst_n``
+     - -10.2 ``u_bank0/evt_w_svc[8]``
+     - PASS
+   * - shift SS
+     - partition to top
+     - 40
+     - +64.7 ``u_issue.lane_word[387]``
+     - -7.4 ``scan_out[0]``
+     - ERROR
+   * - shift SS
+     - top to partition
+     - 32 of 40
+     - +98.5 ``u_bank7/ret_w_op``
+     - +39.8 ``u_bank5/evt_w_bank[0]``
+     - ERROR
+   * - shift FF
+     - partition to top
+     - 40
+     - +0.3 ``u_issue.lane_word[34]``
+     - -6.7 ``u_issue.lane_trim[1]``
+     - ERROR
+   * - shift FF
+     - top to partition
+     - 38 of 40
+     - -0.8 ``u_bank6/rst_n``
+     - -10.2 ``u_bank0/evt_w_svc[8]``
+     - ERROR
+
+At SS every compared endpoint is optimistic at the top, by 34 to 99 ps,
+which is the calibration cause above over up to seven feedthroughs. The
+worst is the return op bit, which fans out inside every bank it crosses::
+
+  FLAT func slow edge top_to_partition setup at u_bank7/ret_w_op (u_bank7/u_ports.return_op$_DFFE_PP_/D) through u_bank0/ret_w_op,u_bank0/ret_e_op,...,u_bank7/ret_w_op flat 313.1 ps, top 411.6 ps, difference +98.5 ps
+
+At FF the top is pessimistic on every compared hold path but three, which
+are 0.3 ps optimistic. The outputs of ``u_bank0`` into ``u_issue`` and the
+west inputs of ``u_bank0`` are up to 10.2 ps pessimistic.
+
+Scan shift
+----------
+
+In shift mode flat timing finds no path from ``scan_in[N]`` into the
+partition, which is 8 endpoints at SS and 2 at FF, so both shift runs stop
+with ``FLAT ERROR`` after comparing the rest::
+
+  FLAT ERROR no flat setup path from scan_in[7] through u_bank7/scan_in to u_bank7/scan_in
+  FLAT ERROR 8 of 80 endpoints not timed flat
+  FLAT shift slow EDGES FAIL
+
+The first flop of each chain (``u_queue.entries[37]``) is clocked through an
+``ICGx2_ASAP7_75t_R``. Flat timing reads the kit's sequential libraries, in
+which the gate's clock-to-output arc carries ``when : "(ENA) + (!ENA *
+SE)"``. With ``scan_en`` at 1 the timer disables that arc, so the slot
+registers behind every clock gate have no clock in shift mode and their
+paths are unconstrained. The top's sign-off reads its own copies of these
+libraries with that condition removed, and so does ``edge_paths.tcl``.
+
+A trial copy of ``flat_timing.tcl`` that reads the sign-off's copies timed
+every shift endpoint. Its plain flat setup in shift at SS came out at
++457.0 ps against +976.5 ps with the kit's libraries, because the gated
+registers are timed there too. Hold stayed at +27.7 ps (SS) and +8.1 ps
+(FF). The scan inputs are the largest optimism at SS, on paths with more
+than 5.8 ns of slack::
+
+  FLAT shift slow edge top_to_partition setup compared 40, largest optimism +193.1 ps at u_bank7/scan_in, largest pessimism +23.1 ps at u_bank0/scan_in
+  FLAT shift fast edge top_to_partition hold compared 40, largest optimism -0.8 ps at u_bank6/rst_n, largest pessimism -14.8 ps at u_bank1/scan_in
+  FLAT shift fast EDGES PASS
+
+Flat timing puts 924 ps on ``u_bank7/scan_in_buffer`` at SS, which the
+view does not show. This was not traced further. The non-edge part of
+``flat_timing.tcl`` was left as it is, so the change of libraries is still
+to be made, and it moves the committed flat figures in shift mode.
+
+Bad input
+---------
+
+``tests/cases/flat_edges_top_slack.sed`` lowers the top's hold slack at
+``u_issue.lane_word[36]`` in a copy of the func FF ``sta.tsv`` by 10 ps
+(12.619 to 2.619 ps). Pointed to by ``FLAT_TOP_REPORT``, it stopped the
+run with exit 2::
+
+  FLAT ERROR views slack 12.62 ps at u_issue.lane_word[36]$_DFF_P_/D, the top's report 2.62 ps
+  FLAT func fast views partition_to_top hold 40 endpoints, largest difference from the top's report 10.00 ps
+  FLAT ERROR the session on the partition views stopped
+
+The case needs a routed build and was run once by hand. It is not in
+``scripts/check_cases.sh``.
+
+Run time and memory
+-------------------
+
+Each run took 3 to 3.7 min wall on 4 threads. The flat session peaks at
+3.5 GB and the views session at 1.1 GB, 4.5 GB together, since the flat
+session stays loaded while the views session runs.
+
+Not checked: the ``ret_w_op`` and ``scan_in`` outliers were not traced
+stage by stage, and the comparison covers setup at SS and hold at FF only.

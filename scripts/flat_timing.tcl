@@ -18,10 +18,22 @@ proc need {path} {
 }
 
 # LIBRARIES
+# The sequential libraries are read as copies without the clock gates' condition on their clock
+# arcs, because OpenSTA disables those arcs with scan_en at 1 and leaves the gated registers
+# unclocked in shift mode.
+source $root/scripts/clock_gate_library.tcl
 set corner_code [dict get {slow SS fast FF} $corner]
+set flat_out [file join [file dirname $top_out] flat-$mode-$corner]
+if {[info exists ::env(FLAT_OUT)]} {
+  set flat_out $::env(FLAT_OUT)
+}
 foreach group {AO OA INVBUF SIMPLE SEQ} {
   foreach vt {LVT RVT SLVT} {
-    read_liberty [need [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib*] 0]]
+    set library [need [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib*] 0]]
+    if {$group eq "SEQ"} {
+      set library [clock_gate_library FLAT $library $flat_out/libraries]
+    }
+    read_liberty $library
   }
 }
 read_liberty [need $platform/lib/NLDM/fakeregfile_128x64.lib]
@@ -45,10 +57,6 @@ foreach cell [get_cells -filter "ref_name == cpe_bank" *] {
 if {[llength $banks] != 8} {
   puts "FLAT ERROR found [llength $banks] instances of cpe_bank, expected 8"
   exit 2
-}
-set flat_out [file join [file dirname $top_out] flat-$mode-$corner]
-if {[info exists ::env(FLAT_OUT)]} {
-  set flat_out $::env(FLAT_OUT)
 }
 set spef_out $flat_out/parasitics
 set command [list python3 $root/scripts/flat_spef.py --out $spef_out \
@@ -157,105 +165,145 @@ if {$hold < 0} {
 puts "FLAT $mode $corner [expr {$failed ? {FAIL} : {PASS}}]"
 
 # PARTITION EDGES
-# With FLAT_EDGES set, the paths that cross a partition's edge are compared with the top's
-# sign-off, which reads the partitions' timing models there: setup at the slow corner, hold at
-# the fast one. The top's figure is the worst endpoint of its report (timing/MODE/CORNER/sta.tsv)
-# whose worst path starts at a partition pin and ends in the top logic, or starts in the top logic
-# and ends at a partition pin. Flat timing at that endpoint must agree within 1 ps.
+# With FLAT_EDGES set, the 40 worst endpoints of each kind in the top's sign-off report, from a
+# partition pin into the top and from the top to a partition pin, are timed flat through the
+# same partition pins: setup at the slow corner, hold at the fast one. The top may be at most
+# 5 ps optimistic at any of them. FLAT_TOP_REPORT can name another copy of the report.
 if {[info exists ::env(FLAT_EDGES)]} {
   set check [expr {$corner eq "slow" ? "setup" : "hold"}]
   set delay [expr {$corner eq "slow" ? "max" : "min"}]
-  set bank_inputs {}
-  set bank_outputs {}
-  foreach pin [get_pins -of_objects [get_cells u_bank*]] {
-    if {[get_property $pin direction] eq "input"} {
-      lappend bank_inputs $pin
-    } elseif {[get_property $pin direction] eq "output"} {
-      lappend bank_outputs $pin
-    }
-  }
-  set top_ends [all_outputs]
-  foreach pin [all_registers -data_pins] {
-    if {![string match u_bank* [get_full_name $pin]]} {
-      lappend top_ends $pin
-    }
-  }
-  set top_starts [all_inputs -no_clocks]
-  foreach pin [all_registers -clock_pins] {
-    if {![string match u_bank* [get_full_name $pin]]} {
-      lappend top_starts $pin
-    }
-  }
-  set flat [dict create]
-  foreach {kind arguments} [list partition_to_top [list -through $bank_outputs -to $top_ends] \
-                               top_to_partition [list -from $top_starts -through $bank_inputs]] {
-    set path [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {![llength $path]} {
-      puts "FLAT ERROR no $kind path at $corner"
-      exit 2
-    }
-    dict set flat $kind [list [get_property [lindex $path 0] slack] \
-      [get_full_name [get_property [lindex $path 0] endpoint]]]
-  }
+  set roles [list $check "output $check"]
 
-  set report [need $top_out/timing/$mode/$corner_code/sta.tsv]
-  set top [dict create]
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    set fields [split $line "\t"]
-    if {[lindex $fields 0] ne "slack" || [lindex $fields 2] ne $check} {
-      continue
-    }
-    lassign [lrange $fields 4 6] slack endpoint startpoint
-    set kind ""
-    if {[regexp {^u_bank[0-7]/} $startpoint] && ![regexp {^u_bank[0-7]/} $endpoint]} {
-      set kind partition_to_top
-    } elseif {[regexp {^u_bank[0-7]/} $endpoint] && ![regexp {^u_bank[0-7]/} $startpoint]} {
-      set kind top_to_partition
-    }
-    if {$kind ne "" && (![dict exists $top $kind] || $slack * 1e3 < [lindex [dict get $top $kind] 0])} {
-      dict set top $kind [list [expr {$slack * 1e3}] $endpoint]
+  # Top paths on the views
+  # A session of the top on the partition views, set up as its sign-off times it, finds the
+  # top's path at each endpoint and the partition pins that it crosses.
+  set ::env(FLAT_OUT) $flat_out
+  set ::env(FLAT_TOP) $top_out
+  file delete $flat_out/edge_paths.txt
+  set status [catch {exec openroad -no_init -no_splash -threads [sta::thread_count] -exit \
+    $root/scripts/edge_paths.tcl 2>@1} output]
+  set lines [split $output "\n"]
+  foreach line $lines {
+    if {[string match "FLAT *" $line]} {
+      puts $line
     }
   }
+  if {$status} {
+    puts [join [lsearch -all -inline -not [lrange $lines end-9 end] "FLAT *"] "\n"]
+    puts "FLAT ERROR the session on the partition views stopped"
+    exit 2
+  }
+  set file [open [need $flat_out/edge_paths.txt]]
+  set records [split [string trim [read $file]] "\n"]
   close $file
 
-  set edges_failed 0
-  foreach kind {partition_to_top top_to_partition} {
-    if {![dict exists $top $kind]} {
-      puts "FLAT ERROR the top's report $report holds no $kind endpoint"
-      exit 2
+  # Pins inside each partition
+  set inside_starts [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp {^(u_bank[0-7])/} [get_full_name $pin] -> bank]} {
+      dict lappend inside_starts $bank $pin
     }
-    lassign [dict get $flat $kind] flat_slack flat_end
-    lassign [dict get $top $kind] top_slack top_end
-    puts [format "FLAT %s %s edge %s %s worst flat %.1f ps (%s), worst top %.1f ps (%s)" \
-      $mode $corner $kind $check $flat_slack $flat_end $top_slack $top_end]
+  }
+  set inside_ends [dict create]
+  foreach pin [sta::endpoints] {
+    if {[regexp {^(u_bank[0-7])/} [get_full_name $pin] -> bank]} {
+      dict lappend inside_ends $bank $pin
+    }
+  }
 
-    # The two worst endpoints can differ, so the judgement is at the top's worst endpoint. Where
-    # that endpoint is a partition pin, the flat path runs through it.
+  # Flat paths
+  # A path that starts in a partition starts at any of its registers. One that ends at a
+  # partition pin ends at any register inside that partition, which is what the view's
+  # constraint arc stands for, and not beyond a feedthrough. An endpoint that cannot be timed
+  # flat is reported and the others are still compared, but the run then stops with exit 2.
+  set edges_failed 0
+  set untimed 0
+  set empty 0
+  set summary [dict create]
+  foreach record $records {
+    lassign $record kind record_check endpoint top_slack views_slack start_kind start crossed
+    switch $start_kind {
+      partition {
+        set from [expr {[dict exists $inside_starts $start] ? [dict get $inside_starts $start] : {}}]
+      }
+      cell {
+        set from [get_cells -quiet $start]
+      }
+      default {
+        set from [get_ports -quiet $start]
+      }
+    }
     if {$kind eq "partition_to_top"} {
-      set arguments [list -through $bank_outputs -to [get_pins -quiet $top_end]]
-      if {![llength [get_pins -quiet $top_end]]} {
-        set arguments [list -through $bank_outputs -to [get_ports -quiet $top_end]]
+      set to [get_pins -quiet $endpoint]
+      if {![llength $to]} {
+        set to [get_ports -quiet $endpoint]
       }
     } else {
-      set arguments [list -from $top_starts -through [get_pins -quiet $top_end]]
+      set bank [lindex [split $endpoint /] 0]
+      set to [expr {[dict exists $inside_ends $bank] ? [dict get $inside_ends $bank] : {}}]
     }
-    if {![llength [lindex $arguments end]]} {
-      puts "FLAT ERROR the top's endpoint $top_end is not found in the flat netlist"
-      exit 2
+    set arguments [list -from $from]
+    set missing [expr {$record_check ne $check || ![llength $from] || ![llength $to] || ![llength $crossed]}]
+    foreach name $crossed {
+      set pin [get_pins -quiet $name]
+      set missing [expr {$missing || ![llength $pin]}]
+      lappend arguments -through $pin
     }
-    set path [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {![llength $path]} {
-      puts "FLAT ERROR no flat $kind path at $top_end"
-      exit 2
+    if {$missing} {
+      puts "FLAT ERROR $kind endpoint $endpoint, its start $start or a pin of [join $crossed ,] is not found flat"
+      incr untimed
+      continue
     }
-    set same_slack [get_property [lindex $path 0] slack]
-    set difference [expr {$top_slack - $same_slack}]
-    puts [format "FLAT %s %s edge %s %s at %s flat %.1f ps, top %.1f ps, difference %+.1f ps" \
-      $mode $corner $kind $check $top_end $same_slack $top_slack $difference]
-    if {abs($difference) > 1.0} {
+
+    set path ""
+    foreach candidate [find_timing_paths {*}$arguments -to $to -path_delay $delay -sort_by_slack] {
+      if {[$candidate check_role] in $roles} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
+      puts "FLAT ERROR no flat $check path from $start through [join $crossed ,] to $endpoint"
+      incr untimed
+      continue
+    }
+    set flat_slack [get_property $path slack]
+    set flat_end [get_full_name [get_property $path endpoint]]
+    set difference [expr {$top_slack - $flat_slack}]
+    set place [expr {$flat_end eq $endpoint ? $endpoint : "$endpoint ($flat_end)"}]
+    puts [format "FLAT %s %s edge %s %s at %s through %s flat %.1f ps, top %.1f ps, difference %+.1f ps" \
+      $mode $corner $kind $check $place [join $crossed ,] $flat_slack $top_slack $difference]
+    if {$difference > 5.0} {
       set edges_failed 1
     }
+
+    if {![dict exists $summary $kind]} {
+      dict set summary $kind [list 0 $difference $endpoint $difference $endpoint]
+    }
+    lassign [dict get $summary $kind] count optimism optimism_end pessimism pessimism_end
+    if {$difference > $optimism} {
+      lassign [list $difference $endpoint] optimism optimism_end
+    }
+    if {$difference < $pessimism} {
+      lassign [list $difference $endpoint] pessimism pessimism_end
+    }
+    dict set summary $kind [list [incr count] $optimism $optimism_end $pessimism $pessimism_end]
+  }
+
+  foreach kind {partition_to_top top_to_partition} {
+    if {![dict exists $summary $kind]} {
+      puts "FLAT ERROR no $kind endpoint was compared"
+      set empty 1
+      continue
+    }
+    lassign [dict get $summary $kind] count optimism optimism_end pessimism pessimism_end
+    puts [format "FLAT %s %s edge %s %s compared %d, largest optimism %+.1f ps at %s, largest pessimism %+.1f ps at %s" \
+      $mode $corner $kind $check $count $optimism $optimism_end $pessimism $pessimism_end]
+  }
+  if {$untimed || $empty} {
+    puts "FLAT ERROR $untimed of [llength $records] endpoints not timed flat"
+    puts "FLAT $mode $corner EDGES FAIL"
+    exit 2
   }
   puts "FLAT $mode $corner EDGES [expr {$edges_failed ? {FAIL} : {PASS}}]"
   exit $edges_failed

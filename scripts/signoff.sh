@@ -59,9 +59,11 @@ step checksums sha256sum build/cpe_bank/final.odb build/cpe_bank/final.gds build
   build/cpe/results/asap7/cpe/base/6_final.gds
 
 # PARTITION EDGES AGAINST THE TOP'S SIGN-OFF
-for corner in slow fast; do
-  step flat_edges_$corner env FLAT_MODE=func FLAT_CORNER=$corner FLAT_EDGES=1 \
-    sta -no_init -exit scripts/flat_timing.tcl
+for mode in func shift; do
+  for corner in slow fast; do
+    step flat_edges_${mode}_${corner} env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_EDGES=1 \
+      sta -no_init -threads 4 -exit scripts/flat_timing.tcl
+  done
 done
 
 # OWN CHECKS
