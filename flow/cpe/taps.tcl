@@ -1,9 +1,14 @@
+# The partitions' grid halo keeps the top's M5 straps, and so their vias, off the VSS rail of the
+# first row above each partition. That rail is fed only from the channels between the
+# partitions, 93 um apart, and a clock buffer on it dropped 2.6% of VSS. Rows are therefore cut
+# 1.2 um above and below the partitions, rather than MACRO_ROWS_HALO_Y, which takes that row out.
+set row_halo_y 1.2
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
-  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+  -halo_width_y $row_halo_y
 
 # CHANNEL ROWS
 # tapcell can leave a short row beside a macro without any tap. Such a row gets one tap at
@@ -42,30 +47,3 @@ foreach row [$block getRows] {
 }
 utl::info FLW 910 "$added taps added in channel rows"
 
-# FIRST CHANNEL ROW
-# The partitions' grid halo keeps the top's M5 straps, and so their vias, off the VSS rail of
-# the first row above each partition. That rail is fed only from the channels between the
-# partitions, 93 um apart, and a clock buffer on it dropped 2.6% of VSS. No cell is placed in
-# that row, once the taps are in.
-set blocked 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cpe_bank"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set above {}
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMin] >= [$box yMax] && [$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]} {
-      lappend above [$row_box yMin] [$row_box yMax]
-    }
-  }
-  set edges [lsort -integer -unique $above]
-  if {[llength $edges] < 2} {
-    utl::error FLW 912 "no row above [$inst getName]"
-  }
-  set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [lindex $edges 1]
-  incr blocked
-}
-utl::info FLW 911 "$blocked first channel rows blocked over the partitions"
