@@ -82,9 +82,10 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
 
 # THRESHOLD SWAP
-# After the route repair, the cells on paths within 5 ps of the period go to SLVT, except where
-# their hold slack is under 10 ps: flat hold reads 4 to 6 ps worse than the top alone.
-export SWAP_SETUP_MARGIN = 5
+# After the route repair, the cells on paths within 9 ps of the period go to SLVT, except where
+# their hold slack is under 10 ps: flat hold reads 4 to 6 ps worse than the top alone. With 5 ps
+# the top on the slew-indexed views kept 5.6 ps of setup, and 9 ps gave 10.9 ps for 99 more cells.
+export SWAP_SETUP_MARGIN = 9
 export SWAP_HOLD_GUARD = 10
 
 # ROUTING

@@ -133,7 +133,11 @@ $(CPE_BUILD)/detail_routed.odb: $(CPE_BUILD)/grt.odb
 # routed again from its guides. The setup that the new wires lose is then won back by swapping
 # cells on the failing paths to SLVT, which changes no wire. The repair starts from the detailed
 # route's own database each time.
-$(eval $(call stamp,cpe_route_repair,flow/common/route_repair.tcl flow/common/threshold_swap.tcl constraints/cpe_flow.sdc constraints/cpe_func.sdc))
+$(eval $(call stamp,cpe_route_repair,flow/common/route_repair.tcl flow/common/threshold_swap.tcl constraints/cpe_flow.sdc constraints/cpe_func.sdc flow/cpe/rules.mk))
+
+# The incremental route after the repair took 1.5 to 3.4 ps of hold in three builds, so the
+# repair holds 13 ps rather than the flow's 10.
+CPE_ROUTE_HOLD_MARGIN := 13
 
 # The platform's filler list follows ASAP7_USE_VT and leaves out SLVT, which repair now places,
 # and filler placement then stops (DPL-0050). The partition's list holds all three.
@@ -143,7 +147,7 @@ top-route: $(CPE_BUILD)/routed.odb
 
 $(CPE_BUILD)/routed.odb: $(CPE_BUILD)/detail_routed.odb $(STAMPS)/cpe_route_repair.sha
 	cp $(CPE_BUILD)/detail_routed.odb $(CPE_RESULTS)/5_2_route.odb
-	$(CPE_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_flow.sdc \
+	$(CPE_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_flow.sdc HOLD_SLACK_MARGIN=$(CPE_ROUTE_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
 	$(CPE_ORFS) ROUTE_REPAIR_SDC=$(CURDIR)/constraints/cpe_flow.sdc \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/threshold_swap.tcl RUN_LOG_NAME_STEM=5_2_threshold_swap run
