@@ -496,6 +496,10 @@ Liberty extrapolates linearly. They leave out:
   which share the shift of the output's worst path.
 * Coupling between ports and any change of derate with the path's depth,
   since every figure is timed with the SDC's flat derates.
+* Shift mode. The views are fitted and checked in functional mode. At the
+  top the scan ports came out up to 6.2 ps optimistic in shift mode
+  (``scan_out[5]`` through ``u_bank5/scan_out`` at SS, with 6.3 ns of
+  slack), see ``runs/flat-edges.rst``.
 * A data driver's shielding by the input wire, which the clock axis takes
   in. With the SDC's driver on every input the views stay within 2 ps of
   flat timing.

@@ -176,8 +176,9 @@ Over the 40 worst endpoints of each kind, 26, 26, 39 and 8 were within
 (the top up to 4.4 ps optimistic, on endpoints with more than 44 ps of hold
 slack). The change moves the top's build and has not been through ``make
 views``, the top's flow or the sign-off command, which has not read
-two-index tables from this project, so it is not in the release. It
-stands on the branch ``views-top-drive`` (6fffcb7), based on cf6ba10.
+two-index tables from this project, so it is not in the release. It was
+kept outside main (6fffcb7, on cf6ba10). Release 1.2 builds the views anew
+from that start (``runs/views-slew.rst``).
 
 The edge comparison follows a flat path through the partition pin to any
 endpoint. For a pin that is both fed through and captured, that can be a
@@ -197,9 +198,8 @@ modes, and ``scripts/signoff.sh`` runs the four steps
 ``flat_edges_MODE_CORNER``.
 
 The top's paths come from a second session, ``scripts/edge_paths.tcl``,
-which reads the top's final database, SPEF, libraries (with the sign-off's
-own copies of the sequential ones), SDC and analysis settings as its
-sign-off does. Each endpoint is timed from the start that ``sta.tsv`` names
+which reads the top's final database, SPEF, libraries, SDC and analysis
+settings as its sign-off does. Each endpoint is timed from the start that ``sta.tsv`` names
 and must come out within 0.5 ps of the report's slack, or the run stops
 with ``FLAT ERROR``. The flat path then runs:
 
@@ -212,7 +212,8 @@ with ``FLAT ERROR``. The flat path then runs:
 
 The top may be at most 5 ps optimistic (top slack less flat slack) at every
 compared endpoint. All runs were made on the ninth clean run's build
-(725317d) with 4 threads. The views session agreed with ``sta.tsv`` to
+(725317d) with 4 threads, the shift rows with the clock gate copies
+described under Scan shift. The views session agreed with ``sta.tsv`` to
 0.00 ps at all 320 endpoints.
 
 .. list-table::
@@ -253,25 +254,25 @@ compared endpoint. All runs were made on the ninth clean run's build
      - 40
      - +64.7 ``u_issue.lane_word[387]``
      - -7.4 ``scan_out[0]``
-     - ERROR
+     - FAIL
    * - shift SS
      - top to partition
-     - 32 of 40
-     - +98.5 ``u_bank7/ret_w_op``
-     - +39.8 ``u_bank5/evt_w_bank[0]``
-     - ERROR
+     - 40
+     - +193.1 ``u_bank7/scan_in``
+     - +23.1 ``u_bank0/scan_in``
+     - FAIL
    * - shift FF
      - partition to top
      - 40
      - +0.3 ``u_issue.lane_word[34]``
      - -6.7 ``u_issue.lane_trim[1]``
-     - ERROR
+     - PASS
    * - shift FF
      - top to partition
-     - 38 of 40
+     - 40
      - -0.8 ``u_bank6/rst_n``
-     - -10.2 ``u_bank0/evt_w_svc[8]``
-     - ERROR
+     - -14.8 ``u_bank1/scan_in``
+     - PASS
 
 At SS every compared endpoint is optimistic at the top, by 34 to 99 ps,
 which is the calibration cause above over up to seven feedthroughs. The
@@ -302,21 +303,25 @@ registers behind every clock gate have no clock in shift mode and their
 paths are unconstrained. The top's sign-off reads its own copies of these
 libraries with that condition removed, and so does ``edge_paths.tcl``.
 
-A trial copy of ``flat_timing.tcl`` that reads the sign-off's copies timed
-every shift endpoint. Its plain flat setup in shift at SS came out at
-+457.0 ps against +976.5 ps with the kit's libraries, because the gated
-registers are timed there too. Hold stayed at +27.7 ps (SS) and +8.1 ps
-(FF). The scan inputs are the largest optimism at SS, on paths with more
-than 5.8 ns of slack::
+``scripts/clock_gate_library.tcl`` now writes run-time copies of the
+sequential libraries without that condition, which equal the sign-off's
+own copies but for blank lines, and ``flat_timing.tcl``, ``edge_paths.tcl``
+and the views' mode constraints (``flow/views/constraints.tcl``) read
+them. It stops if it removes other than one condition for each clock gate.
+Flat shift setup at SS went from +976.5 to +457.0 ps, which is the top's
+own worst shift path (``u_reg_port.address[2]`` to ``u_regs.read_data[30]``,
+456.98 ps in its report). Hold stayed at +27.7 ps (SS) and +8.1 ps (FF), and
+no func figure moved. Every shift endpoint is now timed flat::
 
   FLAT shift slow edge top_to_partition setup compared 40, largest optimism +193.1 ps at u_bank7/scan_in, largest pessimism +23.1 ps at u_bank0/scan_in
   FLAT shift fast edge top_to_partition hold compared 40, largest optimism -0.8 ps at u_bank6/rst_n, largest pessimism -14.8 ps at u_bank1/scan_in
   FLAT shift fast EDGES PASS
 
-Flat timing puts 924 ps on ``u_bank7/scan_in_buffer`` at SS, which the
-view does not show. This was not traced further. The non-edge part of
-``flat_timing.tcl`` was left as it is, so the change of libraries is still
-to be made, and it moves the committed flat figures in shift mode.
+The mode constraints of the views took other reference registers in shift
+mode with the kit's libraries than the sign-off takes. With the copies
+they take the sign-off's SS choices (``u_issue.cq_data[36]`` for ``clk``
+and ``u_reg_port.reg_rdata[2]`` for ``reg_clk`` at the top,
+``u_queue.same_set_stored[1]`` in the partition).
 
 Bad input
 ---------
@@ -342,3 +347,69 @@ session stays loaded while the views session runs.
 
 Not checked: the ``ret_w_op`` and ``scan_in`` outliers were not traced
 stage by stage, and the comparison covers setup at SS and hold at FF only.
+
+Release 1.2 views
+=================
+
+With the views indexed by slew and load (``runs/views-slew.rst``) and the
+top rebuilt on them, the same comparison was run on the development builds
+A (``/var/cache/khella/dev14``) and C2 (``/var/cache/khella/dev14c``). The
+views session again matched ``sta.tsv`` to 0.00 ps at every endpoint.
+Largest optimism of the top against flat, over the 40 worst endpoints of
+each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, kind
+     - 1.1 views (725317d)
+     - A
+     - C2
+   * - func SS, partition to top
+     - +64.7 ps
+     - +3.5 ps
+     - +2.0 ps (``u_issue.lane_word[385]``)
+   * - func SS, top to partition
+     - +98.5 ps
+     - +1.7 ps
+     - +1.8 ps (``u_bank7/evt_w_flags[1]``)
+   * - func FF, partition to top
+     - +0.3 ps
+     - +1.2 ps
+     - +1.4 ps (``u_issue.lane_word[134]``)
+   * - func FF, top to partition
+     - -0.8 ps
+     - +3.0 ps
+     - +2.8 ps (``u_bank0/take_w_id[3]``)
+   * - shift SS, partition to top
+     - +64.7 ps
+     - +3.5 ps
+     - **+6.2 ps** (``scan_out[5]``)
+   * - shift SS, top to partition
+     - +193.1 ps
+     - +1.7 ps
+     - +1.8 ps
+   * - shift FF, partition to top
+     - +0.3 ps
+     - +1.2 ps
+     - +1.4 ps
+   * - shift FF, top to partition
+     - -0.8 ps
+     - +3.0 ps
+     - +4.8 ps (``u_bank1/scan_in``)
+
+The largest pessimism on C2 was -3.1 ps (func SS, ``u_bank7/take_w_id[0]``)
+and -78.6 ps (shift SS, ``u_bank6/scan_in``). Func passes at both corners,
+and so does shift at FF. Shift at SS fails by 1.2 ps on the path from
+``u_bank5``'s last scan flop to ``scan_out[5]``, which has 6.3 ns of
+slack::
+
+  FLAT shift slow edge partition_to_top setup at scan_out[5] through u_bank5/scan_out flat 6318.2 ps, top 6324.4 ps, difference +6.2 ps
+  FLAT shift fast edge top_to_partition hold at u_bank1/scan_in (u_bank1/u_queue.entries[37]$_DFFE_PP_/SI) through u_bank1/scan_in flat 92.8 ps, top 97.6 ps, difference +4.8 ps
+
+Both outliers are scan ports, which are used only in shift mode, while the
+views are fitted and checked in functional mode. The net from
+``u_bank5/scan_out`` at the top carries 16.6 fF of wire, inside the load
+range of the fit, so the load alone does not explain it. The cause was not
+traced further on these builds. ``flat_edges`` stays in ``signoff/pending``
+until the clean run of release 1.2.

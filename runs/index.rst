@@ -440,13 +440,44 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,346
+   * - `views-slew`_ (A, top on slew-indexed views)
+     - cpe
+     - a5fb9dc
+     - sign-off, development build
+     - +6.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,351
+   * - `views-slew`_ (C, rows cut over the partitions)
+     - cpe
+     - deddb69
+     - sign-off, development build
+     - +5.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 5,352
+   * - `views-slew`_ (C2, route repair 13 ps, swap 9 ps)
+     - cpe
+     - 1eecc12
+     - sign-off, development build
+     - +9.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 5,368
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference
 of flat timing's port budgets, `flat-reference`_, which re-timed the sixth
 run's databases. The spare stage, the mutants and the crossing ECO of 1.1 are
 recorded in `spare-cells`_, `mutants`_ and `feedthrough-pins`_, and the
-comparison of flat timing with the views at the top in `flat-edges`_.
+comparison of flat timing with the views at the top in `flat-edges`_. The
+views indexed by slew and the top rebuilt on them are in `views-slew`_.
 
 .. _bank-trial-place: bank-trial-place.rst
 .. _bank-repair: placed-repair.rst
@@ -471,3 +502,4 @@ comparison of flat timing with the views at the top in `flat-edges`_.
 .. _spare-cells: spare-cells.rst
 .. _mutants: mutants.rst
 .. _flat-edges: flat-edges.rst
+.. _views-slew: views-slew.rst

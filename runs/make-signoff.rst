@@ -780,8 +780,8 @@ top, each with its own ``--out``) gave::
   SIGNOFF PASS cpe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The release runs were made at 6bcd6ff, which adds this record to 89ba1c9.
-Release 1.1 is tagged ``v1.1`` on the commit that brings this record and
-the README. No layout input changed from 725317d to that commit.
+Release 1.1's records and README are at b89588f. No layout input changed
+from 725317d to that commit.
 
 Repeat
 ------

@@ -13,21 +13,79 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 
 ## State
 
-**Release 1.1 (tag `v1.1`) is the signed-off release.** One `make signoff
-NUM_CORES=11` on a fresh clone of 725317d with an empty `build/` gave
-**SIGNOFF PASS** for the partition `cpe_bank` (28 passed) and for the top
-`cpe` (29 passed) (`runs/make-signoff.rst`, ninth run, 3 h 48 min). On that
-build, `signoff run --release` gave "SIGNOFF PASS cpe_bank: 29 passed" and
-"SIGNOFF PASS cpe: 30 passed". Every own script that the run makes passed
-but one, the comparison of flat timing with the top's sign-off at SS across
-the partition edges (below). The run ended "signoff: 21 passed, 1 failed".
-The table below is of that run. No layout input changed between 725317d
-and the tagged commit, which adds records, the README and the pending list
-(the clone was moved to 89ba1c9 before its sign-off steps, see the run's
-record).
+The design is not signed off after release 1.0. It counts as signed off
+only when one clean `make signoff` gives SIGNOFF PASS at every level and
+every own script passes.
 
-Release 1.0 (c577842, tag `v1.0`) stays buildable from its commit, with its
-figures in `runs/make-signoff.rst` (seventh run).
+* Release 1.0 (c577842) is the last release that is signed off. Its clean
+  run ended "signoff: 11 passed, 0 failed" (`runs/make-signoff.rst`,
+  seventh run).
+* Release 1.1 (layout of 725317d, records at b89588f) gave SIGNOFF PASS at
+  both levels, also with `signoff run --release`, but its clean run ended
+  "signoff: 21 passed, 1 failed": the comparison of flat timing with the
+  top's sign-off at SS across the partition edges. So 1.1 is not signed
+  off. Its figures are in the table below and in `runs/make-signoff.rst`
+  (ninth run).
+* Release 1.2 is being built. Its changes have landed and were run on
+  development builds (`runs/views-slew.rst`), but no clean run of it has
+  been made yet. That run is the next step.
+
+### Release 1.2 so far
+
+These changes have landed (`runs/views-slew.rst`, `runs/flat-edges.rst`).
+The figures come from development builds that keep release 1.1's
+partition and rebuild the top on the new views, not from a clean run.
+
+* **Views indexed by slew.** Every arc of both levels' Liberty views is a
+  table: input to output by input slew and load, clock to output by clock
+  slew and load, setup and hold by data and clock slew. The data axis runs
+  from 10 to 140 ps, and the clock axis holds the slews of four buffers at
+  the clock pin (`doc/integration.rst`, Views). The views check now times
+  every port at the SDC's driver and with 100 ps at every data input. It
+  passed at both levels, SS and FF, three loads and both drives, within
+  2.0 ps (partition) and 0.7 ps (top). Release 1.1's partition views had
+  2,724 ports beyond 5 ps at 100 ps (up to 26.0 ps). A copy with the slew
+  axis cut back to one row fails the check (`tests/cases/views_flat_slew.py`,
+  run by the case script).
+* **The top rebuilt on them.** The whole top flow reads the new partition
+  views. On the first rebuild the top's VSS drop reached 2.57%, on the
+  first channel row above `u_bank0`, whose rail the partitions' grid halo
+  leaves without the top's vias. Rows are now cut 1.2 um around the
+  partitions, and the drop is 1.59%. The route repair now holds 13 ps and
+  the threshold swap takes the paths within 9 ps. The last development
+  build (C2, 1eecc12) gave "SIGNOFF PASS cpe: 29 passed" (the lock had
+  nothing to compare in that working copy): setup +9.3 ps, hold +11.1 ps in
+  func and +8.8 ps in shift at FF (9.3 ps in 1.1, at `scan_in[9]`), SLVT
+  3.2%.
+* **Edge comparison.** The 40 worst endpoints of each kind, both modes,
+  timed flat through the partition pins of the top's own path
+  (`scripts/edge_paths.tcl`), the top at most 5 ps optimistic. On C2 the top
+  is at most 2.8 ps optimistic in func (64.7 and 98.5 ps with the 1.1
+  views). Shift fails at SS by 1.2 ps at `scan_out[5]` (+6.2 ps, 6.3 ns of
+  slack), and that row stays in `signoff/pending`.
+* **Clock gates in own timing.** Flat timing, the edge comparison and the
+  views' mode constraints read the kit's sequential libraries without the
+  clock gates' scan enable condition, which had left every gated register
+  untimed in shift mode (`scripts/clock_gate_library.tcl`). Flat shift
+  setup at SS is +457.0 ps on the 1.1 build, as the top's sign-off reports,
+  where it read +976.5 ps.
+
+Still to do for release 1.2: the shift-mode scan ports in the edge
+comparison, then one clean `make signoff` of the release commit with the
+release runs, the top's repeat and the records.
+
+### Release 1.1
+
+One `make signoff NUM_CORES=11` on a fresh clone of 725317d with an empty
+`build/` gave **SIGNOFF PASS** for the partition `cpe_bank` (28 passed) and
+for the top `cpe` (29 passed) (`runs/make-signoff.rst`, ninth run, 3 h 48
+min). On that build, `signoff run --release` gave "SIGNOFF PASS cpe_bank:
+29 passed" and "SIGNOFF PASS cpe: 30 passed". Every own script that the run
+makes passed but one, the edge comparison (below). The run ended
+"signoff: 21 passed, 1 failed". The table below is of that run. No layout
+input changed between 725317d and b89588f, which adds records, the README
+and the pending list (the clone was moved to 89ba1c9 before its sign-off
+steps, see the run's record).
 
 What 1.1 changes against 1.0:
 
@@ -106,7 +164,8 @@ Repeat), and the partition's database has repeated across thread counts.
 The port budget tables in `doc/budgets.rst` and the pin orders are from
 this build.
 
-Left open after 1.1, and written down:
+Left open after 1.1, and written down (the first item is addressed by
+release 1.2, above):
 
 * The top's sign-off and flat timing disagree on setup at SS across the
   partition edges by 60 ps, on paths through six or seven feedthroughs with
@@ -191,8 +250,8 @@ The own checks, for what `signoff` does not measure:
 | `scripts/check_cases.sh` | each own check fails on its bad input from `tests/cases/` (in CI) |
 | `scripts/check_floorplan.tcl` | partition utilisation, keep-outs, pin sides, macro orientation, chain, layers |
 | `scripts/check_top.tcl` | strip aspect, channels, pin sides, SLVT share |
-| `scripts/flat_timing.tcl` | both levels' final netlists with each copy's SPEF; the ports keep the top's reference register (`scripts/top_reference.tcl`); with `FLAT_EDGES`, the worst partition-to-top and top-to-partition paths against the top's sign-off (1 ps) |
+| `scripts/flat_timing.tcl` | both levels' final netlists with each copy's SPEF; the ports keep the top's reference register (`scripts/top_reference.tcl`); the clock gates read without the kit's scan enable condition (`scripts/clock_gate_library.tcl`); with `FLAT_EDGES`, the 40 worst partition-to-top and top-to-partition endpoints of the top's sign-off, timed flat through the partition pins of the top's path (`scripts/edge_paths.tcl`), the top at most 5 ps optimistic |
 | `scripts/check_spares.tcl` | every spare cell of the spare stage in the final database with its master, place, status, tie and clock nets |
 | `scripts/port_clock.tcl` | clock insertion delay and skew at the port registers, flat, SS and FF |
-| `scripts/check_views.tcl` | each Liberty abstract against flat timing at its ports (5 ps), `make views-check` |
+| `scripts/check_views.tcl` | each Liberty abstract against flat timing at its ports (5 ps), at SS and FF, at three loads, with the SDC's driver and with 100 ps at every data input, `make views-check` |
 | `scripts/port_budgets.tcl` | worst slack of each port group against its budget, both levels, SS and FF, from the top's reference register or the engine-wide mean |
