@@ -408,8 +408,18 @@ slack::
   FLAT shift fast edge top_to_partition hold at u_bank1/scan_in (u_bank1/u_queue.entries[37]$_DFFE_PP_/SI) through u_bank1/scan_in flat 92.8 ps, top 97.6 ps, difference +4.8 ps
 
 Both outliers are scan ports, which are used only in shift mode, while the
-views are fitted and checked in functional mode. The net from
-``u_bank5/scan_out`` at the top carries 16.6 fF of wire, inside the load
-range of the fit, so the load alone does not explain it. The cause was not
-traced further on these builds. ``flat_edges`` stays in ``signoff/pending``
-until the clean run of release 1.2.
+views are fitted and checked in functional mode. The mode alone does not
+explain it. At the partition alone in shift mode, with the SDC's driver and
+load, ``scan_out`` read 6606.10 ps of setup slack flat and 6606.11 ps on the
+C2 views. The net from ``u_bank5/scan_out`` at the top carries 16.6 fF of
+wire to a ``BUFx3_ASAP7_75t_L`` on the way to the west edge, inside the
+load range of the fit. A likely cause is that the partition's output
+driver sees that long top wire as a resistive load, while the views are
+fitted at a lumped load, as the clock pin was before its buffers were
+used (``runs/views-slew.rst``). This was not checked. ``flat_edges`` stays
+in ``signoff/pending``.
+
+In that shift session the flat side left ``scan_in`` untimed, because
+``scripts/check_views.tcl`` reads the kit's sequential libraries with the
+clock gates' scan enable condition. It times functional mode only, where
+the condition does not disable the arc.
