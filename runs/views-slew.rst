@@ -210,7 +210,13 @@ C2's shift-mode hold is below release 1.1's by 0.5 ps, at ``scan_in[9]`` to
 The flow's own figure after the swap was 9.4 ps. The cause of the
 difference was not traced. Functional hold rose from 9.3 to 11.1 ps.
 
+On C2 the pin order written from the top's database equals the committed
+table but for its checksum line, ``scripts/port_clock.tcl`` passed, and
+``scripts/check_spares.tcl`` passed (272 spares). The port budgets from the
+top's reference register give the inputs +25.9 ps (rx, qh, cr) and +28.0 ps
+(db) of hold at FF, against +23.7 and +24.9 ps in 1.1.
+
 Not run on these development builds: the partition's sign-off (its layout
 is release 1.1's), the top's scan shift simulation, the reset simulation,
-the port budgets and ``signoff run --release``. Those are part of the clean
+the port budgets from the engine-wide mean and ``signoff run --release``. Those are part of the clean
 run of release 1.2, which has not been made.
