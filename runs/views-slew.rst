@@ -67,9 +67,9 @@ axes. The release 1.1 views and the new ones, on the same layout:
    :header-rows: 1
 
    * - Level, corner, drive (SDC load)
-     - Ports beyond 5 ps, 1.1 views
+     - Checks beyond 5 ps, 1.1 views
      - Largest difference, 1.1 views
-     - Ports beyond 5 ps, new views
+     - Checks beyond 5 ps, new views
      - Largest difference, new views
    * - ``cpe_bank`` SS, SDC driver
      - 140
@@ -97,7 +97,8 @@ axes. The release 1.1 views and the new ones, on the same layout:
      - 0
      - +0.8 ps (``qh_data[47]`` hold)
 
-A difference is abstract minus flat slack, so a positive one is optimistic.
+A check is one port's setup or hold at one edge. A difference is abstract
+minus flat slack, so a positive one is optimistic.
 The loads of 2 and 10 fF gave the same counts. The 1.1 check passed the 1.1
 views because it read the feedthrough's setup slack at inputs that are
 also captured (``evt_w_flags[0]``: 7.7 ps, the slack of ``evt_e_flags[0]``),
@@ -107,7 +108,7 @@ where the capture's is 564.0 ps. The new check reads the capture, and the
 
 A copy of the new slow views with every table over data slew cut back to
 its first row (``tests/cases/views_flat_slew.py``) passed at the SDC's
-driver (largest difference +3.8 ps) and failed at 100 ps with 2588 ports
+driver (largest difference +3.8 ps) and failed at 100 ps with 2588 checks
 beyond 5 ps. The case script runs the same cut on the abstract that it
 builds from the placed database and needs an ``evt_e_tag`` miss at 100 ps.
 On that database, which has no clock tree, the clean abstract itself misses

@@ -44,7 +44,8 @@ partition and rebuild the top on the new views, not from a clean run.
   every port at the SDC's driver and with 100 ps at every data input. It
   passed at both levels, SS and FF, three loads and both drives, within
   2.0 ps (partition) and 0.7 ps (top). Release 1.1's partition views had
-  2,724 ports beyond 5 ps at 100 ps (up to 26.0 ps). A copy with the slew
+  2,724 port checks (setup and hold, each edge) beyond 5 ps at 100 ps, up to
+  26.0 ps. A copy with the slew
   axis cut back to one row fails the check (`tests/cases/views_flat_slew.py`,
   run by the case script).
 * **The top rebuilt on them.** The whole top flow reads the new partition
