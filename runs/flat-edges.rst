@@ -411,13 +411,72 @@ Both outliers are scan ports, which are used only in shift mode, while the
 views are fitted and checked in functional mode. The mode alone does not
 explain it. At the partition alone in shift mode, with the SDC's driver and
 load, ``scan_out`` read 6606.10 ps of setup slack flat and 6606.11 ps on the
-C2 views. The net from ``u_bank5/scan_out`` at the top carries 16.6 fF of
-wire to a ``BUFx3_ASAP7_75t_L`` on the way to the west edge, inside the
-load range of the fit. A likely cause is that the partition's output
-driver sees that long top wire as a resistive load, while the views are
-fitted at a lumped load, as the clock pin was before its buffers were
-used (``runs/views-slew.rst``). This was not checked. ``flat_edges`` stays
-in ``signoff/pending``.
+C2 views.
+
+The scan_out outlier
+--------------------
+
+We timed the path to ``scan_out[5]`` at SS in shift mode on C2 twice, in
+the top's sign-off session on the views and in the flat session
+(``report_checks -to scan_out[5]``). The clock reaches ``u_bank5/clk`` at
+405.0 ps in both. The two reports part on the net from the partition's
+``scan_out_buffer`` (``BUFx4f_ASAP7_75t_SL``, inside the partition) to the
+top's ``place4888`` (``BUFx3_ASAP7_75t_L``), one wire of 20.4 fF whose far end
+lies 37.5 ps of wire delay from the driver::
+
+  top, views   u_bank5/scan_out    arrival 741.72  slew  71.93
+               place4888/A         arrival 764.83  slew  98.02  (wire 23.12)
+               place4888/Y         arrival 812.07               (cell 47.24)
+  flat         scan_out_buffer/Y   arrival 729.83  slew  51.71
+               place4888/A         arrival 767.32  slew 121.78  (wire 37.48)
+               place4888/Y         arrival 818.16               (cell 50.84)
+
+The views give the slew at the pin as if the whole load sat there, and the
+top degrades that slew over its own wire only. Flat timing degrades the
+driver's slew over the whole wire, which gives 23.8 ps more slew at
+``place4888``. That costs 2.5 ps of wire delay and 3.6 ps in the buffer,
+and the rest of the path agrees within 0.1 ps. Every bank's ``scan_out``
+leaves the partition on the same internal wire, and ``u_bank5``'s top piece carries
+the most wire (16.6 fF in the top's SS extraction, against 0.3 to 11.5 fF
+on the other banks). The views cannot carry the
+partition's wire, so the fix belongs at the top: a buffer next to the pin
+keeps the wire beyond the pin short.
+
+We tried that on a copy of C2's final database with
+``scripts/scan_out_buffers.tcl`` (4 threads, not part of make). It puts a
+``BUFx6f_ASAP7_75t_L`` on each bank's ``scan_out`` net at the pin, legalizes
+the eight cells with every other cell locked, routes the changed nets
+incrementally and places fill again. Its detailed route took 31 minutes
+and ended with no violation. ``signoff run --only slack`` on the result
+passed (39 items, setup +9.5 ps, hold +8.8 ps), and the edge comparison in
+shift mode then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - C2
+     - C2 with the buffers
+   * - ``scan_out[5]``, top against flat
+     - +6.2 ps
+     - -0.2 ps
+   * - every other ``scan_out``
+     - -0.3 to +1.3 ps
+     - -0.2 ps
+   * - shift SS, largest optimism
+     - +6.2 ps
+     - +2.0 ps (``u_issue.lane_word[385]``), PASS
+   * - shift FF, largest optimism
+     - +4.8 ps (``u_bank1/scan_in``)
+     - +4.8 ps (``u_bank1/scan_in``), PASS
+
+The buffers change the top's layout, and they were found while the clean
+run of release 1.2 was already under way, so 1.2 does not have them and
+``flat_edges`` stays in ``signoff/pending`` for it. The top's ``scan_in``
+nets have the same shape on the input side. There the views are
+pessimistic at SS (up to -78.6 ps at ``u_bank6/scan_in``, whose top net
+carries 121 fF) and +4.8 ps optimistic at FF at ``u_bank1/scan_in``, inside
+the bound.
 
 In that shift session the flat side left ``scan_in`` untimed, because
 ``scripts/check_views.tcl`` reads the kit's sequential libraries with the
