@@ -496,10 +496,17 @@ Liberty extrapolates linearly. They leave out:
   which share the shift of the output's worst path.
 * Coupling between ports and any change of derate with the path's depth,
   since every figure is timed with the SDC's flat derates.
-* Shift mode. The views are fitted and checked in functional mode. At the
-  top the scan ports came out up to 6.2 ps optimistic in shift mode
-  (``scan_out[5]`` through ``u_bank5/scan_out`` at SS, with 6.3 ns of
-  slack), see ``runs/flat-edges.rst``.
+* Wire beyond an output pin. Each output is fitted with its load lumped at
+  the pin, and the transition table gives the slew there. A long top wire
+  before the first load then reads less slew at that load than flat timing,
+  because the partition's own wire to the pin is not in the view. At the
+  top, ``scan_out[5]`` (20.4 fF from the partition's buffer to the top's
+  first buffer) came out 6.2 ps optimistic in shift mode at SS, with 6.3 ns
+  of slack. A top buffer next to the pin removes the error
+  (``runs/flat-edges.rst``, The scan_out outlier).
+* Shift mode. The views are fitted and checked in functional mode. The
+  partition's ``scan_out`` alone agrees with flat timing within 0.03 ps in
+  shift mode.
 * A data driver's shielding by the input wire, which the clock axis takes
   in. With the SDC's driver on every input the views stay within 2 ps of
   flat timing.

@@ -3,7 +3,7 @@ cpe pin order
 
 The ``cpe`` layout is 854.064 x 108.000 um and has 367 signal pins. The supply pins are the straps of the LEF abstract and are not listed.
 
-This file is written by scripts/pin_order.tcl from build/cpe/final.odb (SHA-256 ffb07b8e1f8df980...). It is regenerated with ``make pin-orders`` and is not edited by hand.
+This file is written by scripts/pin_order.tcl from build/cpe/final.odb (SHA-256 3d57a70482afc088...). It is regenerated with ``make pin-orders`` and is not edited by hand.
 
 Edges
 -----

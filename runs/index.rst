@@ -470,6 +470,36 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,368
+   * - `flat-edges`_ (C2 with a buffer at each ``scan_out`` pin)
+     - cpe
+     - 51f836a, ``scripts/scan_out_buffers.tcl`` by hand
+     - ECO on the final database, ``--only slack``
+     - +9.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - not read
+   * - `make-signoff`_ (tenth run, release 1.2)
+     - cpe_bank
+     - 51f836a
+     - make signoff, clean
+     - +0.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,432
+   * - `make-signoff`_ (tenth run, release 1.2)
+     - cpe
+     - 51f836a
+     - make signoff, clean
+     - +9.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 5,368
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference

@@ -838,3 +838,311 @@ thread count, as the partition does.
    * - Mutants, top
      - 29 of 30, 17 of 20
      - 30 of 30, 20 of 20
+
+Release 1.1 table
+-----------------
+
+The README gave this table for release 1.1, from the ninth run, until
+release 1.2 replaced it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Sustained rate
+     - 1000 permille
+     - 1000, also 1000 with every event in one bank
+     - ``signoff cpe``, bench workload and skew
+   * - Idle latency, west pins to cq
+     - 17 cycles
+     - 13, every bank
+     - ``signoff cpe``, bench latency
+   * - Idle latency, qh pins to cq
+     - 20 cycles
+     - 14, every bank
+     - ``signoff cpe``, bench latency
+   * - Coverage, top / partition
+     - 90% lines and branches
+     - 99.8%, 99.3% / 100%, 100%
+     - ``signoff``
+   * - Mutants, top / partition
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 20 of 20 / 28 of 30, 18 of 20; at release, the same at the top and 27 of 30, 18 of 20 at the partition
+     - ``signoff``, ``signoff --release``
+   * - Partition cells
+     - 22,000 planned
+     - 23,251 synthesized, 23,731 in the final database (112 spares)
+     - ``signoff cpe_bank``
+   * - Top cells
+     - 18,000 planned
+     - 32,140 synthesized, 35,520 in the final database (272 spares)
+     - ``signoff cpe``, ``scripts/check_top.tcl``
+   * - Partition outline
+     - 7,930 to 8,090 um2
+     - 8,008.9 um2 (83.322 x 96.120 um), utilisation 56.48%
+     - ``signoff cpe_bank``
+   * - Strip
+     - at most 94,500 um2, channels at most 12 um
+     - 92,238.9 um2 (854.064 x 108.0 um), channels 10.42 um
+     - ``signoff cpe``, ``scripts/check_top.tcl``
+   * - SLVT share
+     - at most 25%
+     - partition 3.9% (925 of 23,731), top 0.9% (302 of 35,520)
+     - final netlists, ``scripts/check_top.tcl``
+   * - Partition setup, SS
+     - 0 ps
+     - +5.9 ps inside, +0.7 ps at the outputs (every feedthrough met)
+     - ``signoff cpe_bank``
+   * - Partition hold, FF
+     - 0 ps
+     - +8.1 ps
+     - ``signoff cpe_bank``
+   * - Partition clock slew, TT, and port skew
+     - 60 ps, 55.95 ps
+     - 21.4 ps, 17.8 ps (SS)
+     - ``signoff cpe_bank``
+   * - Partition IR drop
+     - 1.0%
+     - 0.65%
+     - ``signoff cpe_bank``
+   * - Top setup, SS
+     - 0 ps
+     - +6.6 ps
+     - ``signoff cpe``
+   * - Top hold and removal, both modes
+     - 0 ps
+     - +9.3 ps hold at FF, removal +16.4 ps
+     - ``signoff cpe``
+   * - Top slew
+     - 320 ps
+     - 273.6 ps at SS, 256.3 ps at FF
+     - ``signoff cpe``
+   * - Top clock slew, TT, and port skew
+     - 60 ps, 55.95 ps
+     - 24.0 ps, 30.8 ps (FF)
+     - ``signoff cpe``
+   * - Top IR drop at the bump map
+     - 2.0%
+     - 1.70% at 240.0 mW
+     - ``signoff cpe``
+   * - DRC, LVS, routing
+     - clean
+     - clean at both levels
+     - ``signoff``
+   * - Flat timing
+     - 0 ps
+     - setup +5.9 ps at SS, hold +8.1 ps at FF in both modes (inside ``u_bank7``)
+     - ``scripts/flat_timing.tcl``
+   * - Port budgets, inputs' hold at FF
+     - 0 ps
+     - rx, qh, cr +23.7 ps and db +24.9 ps from the top's reference register, +17.3 and +18.5 ps from the engine-wide mean
+     - ``scripts/port_budgets.tcl``
+   * - Scan chains
+     - every chain shifts
+     - all ten top chains (5,378 bits each) and the partition's chain pass
+     - ``scripts/scan_shift.sh`` (Verilator)
+   * - Four-state reset
+     - no unknown control output
+     - pass at both levels
+     - ``scripts/reset_sim.sh``
+   * - Liberty abstracts against flat timing
+     - within 5 ps
+     - every port of both levels, at SS and FF, at the SDC load and at 2 and 10 fF (1,207 partition and 365 top ports)
+     - ``make views-check``
+   * - Pin orders and outlines
+     - those of 1.0
+     - equal (``doc/pins_cpe.rst``, ``doc/pins_cpe_bank.rst``)
+     - ``scripts/pin_order.tcl``
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - **partition PASS (28 passed), top PASS (29 passed)**; with ``--release``, 29 and 30 passed
+     - ``signoff``
+
+The final databases' SHA-256 digits from this run are: partition ODB
+f0231966c6db10ae, GDS 34089232faf232b8; top ODB ffb07b8e1f8df980, GDS
+822dc097f6f234b5.
+
+
+Tenth run (51f836a), release 1.2
+================================
+
+``make signoff NUM_CORES=11`` on a fresh clone of 51f836a with an empty
+``build/`` (cores 0 to 10 by affinity) built both levels with the views
+indexed by slew and the top rebuilt on them. The partition reached its GDS
+in 65 min, the top its final database in 77 more, the views 10 more, and
+the sign-off steps 83 min, 3 h 55 min in all.
+
+Partition::
+
+  ROUTE REPAIR before: setup -10.8 ps, hold 5.7 ps, setup endpoints 31, hold endpoints 0, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup -0.1 ps, hold 8.1 ps, setup endpoints 1, hold endpoints 0, slew violations 0, capacitance violations 0
+  CROSSING ECO after: worst crossing 0.7 ps, 0 of 566 below 0, setup 0.7 ps, hold 8.1 ps
+  SIGNOFF PASS cpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition's final ODB and GDS equal release 1.1's (f0231966c6db10ae...,
+34089232faf232b8...), and so do its sign-off figures. Its views equal those
+of the development build C2 but for the date line of their SPEF copies.
+
+Top::
+
+  ROUTE REPAIR before: setup -19.4 ps, hold 3.4 ps, setup endpoints 101, hold endpoints 0, slew violations 62, capacitance violations 0
+  ROUTE REPAIR repaired: setup 2.2 ps, hold 13.0 ps, setup endpoints 0, hold endpoints 0, slew violations 0, capacitance violations 0
+  ROUTE REPAIR after: setup -16.3 ps, hold 9.5 ps, setup endpoints 13, hold endpoints 0, slew violations 0, capacitance violations 0
+  THRESHOLD SWAP pass 1, 207 cells: setup 9.3 ps, hold 9.4 ps, setup endpoints 0, hold endpoints 0
+  [INFO FLW-0940] 207 cells swapped to SLVT, 0 kept for hold; SLVT 1130 of 35511 cells
+  SIGNOFF PASS cpe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +9.3 ps at SS (``u_issue.lane_trim_id[27]`` to
+``u_issue.gen_lane[4].u_lane.entry_word[2][0]``). Hold +11.1 ps at FF in
+func and +8.8 ps in shift, removal +16.9 ps, slew 269.0 ps at SS, IR drop
+1.59% at 240.0 mW, clock slew 20.5 ps at TT, port skew 41.5 ps at FF,
+mutants 30 of 30 and 20 of 20.
+
+Shift hold is below 1.1's (+9.3 ps). Its path runs from
+``scan_in[9]`` through a hold buffer and ``scan_in9_buffer`` to
+``u_reg_port.reg_rdata[18]/SI``, the last wire carrying 10.5 fF and 13.9 ps
+of delay (47 ps of slew at the pin). The route repair took hold to
++13.0 ps on its global-route estimates of the nets that it changed. Once
+every net was routed again and extracted, the flow read +9.5 ps, and
+sign-off in shift mode reads +8.8 ps at that input. So the 13 ps margin
+does not survive the new routing of the repaired nets.
+
+Own steps:
+
+- Flat timing passed in both modes at both corners: setup +5.9 ps at SS,
+  hold +8.1 ps at FF, equal to 1.1. Shift setup at SS is +364.9 ps, since
+  the gated registers are now timed in shift mode.
+- Views check at both levels, both corners, three loads and both drives
+  (``VIEWS cpe_bank PASS``, ``VIEWS cpe PASS``)::
+
+    VIEWS cpe_bank slow (SDC load, SDC driver) 1208 ports, 0 beyond 5 ps, largest difference +2.0 ps (evt_w_flags[1] hold fall)
+    VIEWS cpe_bank slow (SDC load, inputs at 100 ps, clock by BUFx10_R) 1208 ports, 0 beyond 5 ps, largest difference -0.2 ps (evt_w_tag[0] hold rise)
+    VIEWS cpe_bank fast (SDC load, SDC driver) 1208 ports, 0 beyond 5 ps, largest difference -1.6 ps (rst_n setup fall)
+    VIEWS cpe slow (SDC load, SDC driver) 367 ports, 0 beyond 5 ps, largest difference +0.7 ps (qh_data[38] hold rise)
+    VIEWS cpe fast (2 fF, inputs at 100 ps, clock by BUFx10_R) 367 ports, 0 beyond 5 ps, largest difference +0.2 ps (cq_data[61] hold fall)
+
+- Port clock: ``PORT_CLOCK PASS``. The reference registers of the top's
+  sign-off are ``u_issue.lane_word[55]`` (556.1 ps at SS) and
+  ``u_issue.lane_trim_id[0]`` (378.2 ps at FF).
+- Port budgets: no endpoint below zero from either reference. From the top's
+  reference register the rx, qh and cr inputs hold +25.9 ps at FF and db
+  +28.0 ps (1.1: +23.7 and +24.9). From the engine-wide mean they hold
+  +10.3 and +12.3 ps (1.1: +17.3 and +18.5). We measured the mean clock
+  arrival at FF in a flat session of each build, set up as
+  ``flat_timing.tcl`` sets it up, with the sign-off SDC helper's
+  measurement split by level (by hand, not part of make). The top's 5,212
+  registers are clocked 10.5 ps later than in 1.1 (378.2 against
+  367.7 ps), and the partitions' 23,928 registers 1.3 ps earlier (358.1
+  against 359.4 ps), so the engine-wide mean moved only 0.8 ps (361.7
+  against 360.9 ps). The inputs' registers at the top therefore capture
+  about 10 ps later against that mean, and their hold from it fell by
+  about 7 ps after the repair's extra padding. Port skew rose for the
+  same reason, from 30.8 to 41.5 ps at FF (limit 55.95 ps), since the
+  earliest port register (``u_qh_station/out_data[19]``, 336.8 ps) did
+  not move with the top's mean.
+- Pin orders written again from both final databases equal the tables of
+  1.0 but for the checksum line, and the outlines are unchanged.
+- Checksums (SHA-256): partition ODB f0231966c6db10ae..., GDS
+  34089232faf232b8...; top ODB 3d57a70482afc088..., GDS 41c8a91c523924be....
+- Spare check at both levels (112 and 272 spares) and ``check_top``
+  (``SLVT 1130 of 35511 cells, 3.2%``) passed, and so did the reset
+  simulation, both scan shifts (the top's ten chains of 5,378 bits) and the
+  floorplan check.
+- Partition edges against the top's sign-off, the 40 worst endpoints of
+  each kind: func passes at SS and FF, shift passes at FF and fails at SS
+  at ``scan_out[5]`` (``runs/flat-edges.rst``, The scan_out outlier)::
+
+    FLAT func slow edge partition_to_top setup compared 40, largest optimism +2.0 ps at u_issue.lane_word[385]$_DFF_P_/D, largest pessimism -0.5 ps at u_issue.lane_word[377]$_DFF_P_/D
+    FLAT func slow edge top_to_partition setup compared 40, largest optimism +1.8 ps at u_bank7/evt_w_flags[1], largest pessimism -3.1 ps at u_bank7/take_w_id[0]
+    FLAT func fast edge partition_to_top hold compared 40, largest optimism +1.4 ps at u_issue.lane_word[134]$_DFF_P_/D, largest pessimism -0.7 ps at u_issue.lane_word[13]$_DFF_P_/D
+    FLAT func fast edge top_to_partition hold compared 40, largest optimism +2.8 ps at u_bank0/take_w_id[3], largest pessimism +1.4 ps at u_bank0/take_w_bank[0]
+    FLAT shift slow edge partition_to_top setup compared 40, largest optimism +6.2 ps at scan_out[5], largest pessimism -0.5 ps at u_issue.lane_word[377]$_DFF_P_/D
+    FLAT shift slow edge top_to_partition setup compared 40, largest optimism +1.8 ps at u_bank7/evt_w_flags[1], largest pessimism -78.6 ps at u_bank6/scan_in
+    FLAT shift fast edge top_to_partition hold compared 40, largest optimism +4.8 ps at u_bank1/scan_in, largest pessimism +0.7 ps at u_bank0/scan_in
+
+
+The run ended with::
+
+  failed: flat_edges_shift_slow
+  signoff: 23 passed, 1 failed
+
+Release
+-------
+
+From the project's folder, with ``build/`` linked to this run's build
+folder and its record in ``runs/signoff.csv``, ``signoff run
+signoff/NAME.toml --release -j 4`` (each with its own ``--out``, cores 11
+to 14, the partition's while the run's own steps went on) gave::
+
+  SIGNOFF PASS cpe_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cpe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's mutants at release were 30 of 30 and 20 of 20, the partition's
+27 of 30 and 18 of 20. The release runs were made in the project's folder
+at 51f836a, with this run's ``runs/signoff.csv`` copied in while these
+records were written, so no layout input differed from the run's.
+
+Repeat
+------
+
+The top of the development build C2 was built at 11 threads in
+``/var/cache/khella/dev14c``, from release 1.1's partition database (equal to
+this run's) and views equal to this run's, with the flow of 1eecc12 (no
+layout input differs from 51f836a). Its stages were run one by one as the
+fixes landed, the route repair and the threshold swap again after 1eecc12.
+Its final ODB and GDS equal this run's::
+
+  final.odb    3d57a70482afc088   3d57a70482afc088
+  6_final.gds  41c8a91c523924be   41c8a91c523924be
+
+So the top repeats bit for bit from the same inputs at 11 threads, as it did
+for 1.1.
+
+.. list-table:: Release 1.2 against 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (725317d, ninth run)
+     - 1.2 (51f836a, tenth run)
+   * - Partition layout and figures
+     - ODB f0231966c6db10ae, setup +5.9 / +0.7 ps, hold +8.1 ps
+     - equal
+   * - Top setup at SS, hold at FF (func, shift)
+     - +6.6, +9.3 ps (+9.3, +9.3)
+     - +9.3, +8.8 ps (+11.1, +8.8)
+   * - Top removal, slew at SS
+     - +16.4 ps, 273.6 ps
+     - +16.9 ps, 269.0 ps
+   * - Top cells, SLVT
+     - 35,520, 302 (0.9%)
+     - 35,511, 1,130 (3.2%)
+   * - Top cell area, wire length
+     - 5,346.3 um2, 326,954 um
+     - 5,368.1 um2, 326,460 um
+   * - Top IR drop, power
+     - 1.70% at 240.0 mW
+     - 1.59% at 240.0 mW
+   * - Top clock slew at TT, port skew
+     - 24.0 ps, 30.8 ps
+     - 20.5 ps, 41.5 ps
+   * - Flat timing, setup SS / hold FF
+     - +5.9 / +8.1 ps
+     - +5.9 / +8.1 ps
+   * - Input hold budgets at FF, top reference (rx/qh/cr, db)
+     - +23.7, +24.9 ps
+     - +25.9, +28.0 ps
+   * - Input hold budgets at FF, engine-wide mean
+     - +17.3, +18.5 ps
+     - +10.3, +12.3 ps
+   * - Views check, largest difference (partition, top)
+     - beyond 5 ps at 100 ps (2,724 partition checks, up to 26.0 ps)
+     - 2.0 ps, 0.7 ps at both drives
+   * - Edge comparison, largest optimism at SS (func)
+     - +64.7 ps partition to top, +98.5 ps top to partition
+     - +2.0 ps partition to top, +1.8 ps top to partition
+   * - Edge comparison, shift at SS
+     - +64.7 ps partition to top, +193.1 ps top to partition (on the 1.1 build, ``runs/flat-edges.rst``)
+     - +6.2 ps at ``scan_out[5]``, FAIL

@@ -4,19 +4,19 @@ cpe,bench_latency_west_cycles,13
 cpe,bench_rate_permille,1000
 cpe,bench_skew_in_order_rate_permille,1000
 cpe,bench_skew_rate_permille,1000
-cpe,cell_area_um2,5346.25
+cpe,cell_area_um2,5368.08
 cpe,core_area_um2,88650.4
 cpe,die_area_um2,92238.9
 cpe,excepted_endpoints,312
 cpe,exceptions,18
-cpe,hold_slack_ns,0.009329
+cpe,hold_slack_ns,0.008804
 cpe,max_delays_ns,9.119
 cpe,period_ns,1.119
-cpe,power_mw,239.999
-cpe,setup_slack_ns,0.006579
+cpe,power_mw,239.997
+cpe,setup_slack_ns,0.009267
 cpe,synth_cells,32140
 cpe,timed_endpoints,22486
-cpe,wire_length_um,326954
+cpe,wire_length_um,326460
 cpe_bank,bench_rate_permille,1000
 cpe_bank,cell_area_um2,3432.5
 cpe_bank,core_area_um2,7625.98

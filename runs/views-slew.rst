@@ -208,8 +208,9 @@ no lock beside it.
 
 C2's shift-mode hold is below release 1.1's by 0.5 ps, at ``scan_in[9]`` to
 ``u_reg_port.reg_rdata[18]/SI``, the first flop of chain 9 on ``reg_clk``.
-The flow's own figure after the swap was 9.4 ps. The cause of the
-difference was not traced. Functional hold rose from 9.3 to 11.1 ps.
+The flow's own figure after the swap was 9.4 ps. Functional hold rose from
+9.3 to 11.1 ps. The tenth clean run's record traces the shift figure
+(``runs/make-signoff.rst``, tenth run).
 
 On C2 the pin order written from the top's database equals the committed
 table but for its checksum line, ``scripts/port_clock.tcl`` passed, and
@@ -219,5 +220,21 @@ top's reference register give the inputs +25.9 ps (rx, qh, cr) and +28.0 ps
 
 Not run on these development builds: the partition's sign-off (its layout
 is release 1.1's), the top's scan shift simulation, the reset simulation,
-the port budgets from the engine-wide mean and ``signoff run --release``. Those are part of the clean
-run of release 1.2, which has not been made.
+the port budgets from the engine-wide mean and ``signoff run --release``.
+Those were run in the clean run of release 1.2.
+
+The clean run
+=============
+
+The tenth clean run (51f836a, ``runs/make-signoff.rst``) built the same
+views: every Liberty, LEF, GDS, Verilog and SDC view of the partition equals
+C2's, and only the date line of the SPEF copies differs. Its calibration
+printed the lines above, for example::
+
+  CALIBRATE cpe_bank slow data slews 10, 40, 80, 140 ps
+  CALIBRATE cpe_bank slow clk slews 15.7, 29.8, 47.9, 81.2 ps from BUFx16f_ASAP7_75t_L, BUFx8_ASAP7_75t_R, BUFx4_ASAP7_75t_R, BUFx2_ASAP7_75t_R
+  CALIBRATE cpe_bank slow largest shift 22.0 ps at {evt_w_bank[0]} hold fall_constraint, largest residual 0.1 ps at head_w_svc[124] d140_BUFx4_R 20
+
+and its views check passed at both levels with the partition within 2.0 ps
+and the top within 0.7 ps at both drives, as on C2. The top rebuilt from
+them has C2's final ODB and GDS.
