@@ -1032,8 +1032,9 @@ Own steps:
   +28.0 ps (1.1: +23.7 and +24.9). From the engine-wide mean they hold
   +10.3 and +12.3 ps (1.1: +17.3 and +18.5). We measured the mean clock
   arrival at FF in a flat session of each build, set up as
-  ``flat_timing.tcl`` sets it up, with the sign-off SDC helper's
-  measurement split by level (by hand, not part of make). The top's 5,212
+  ``flat_timing.tcl`` sets it up, with the mean arrival that the sign-off
+  command's SDC procedures measure, split by level (by hand, not part of
+  make). The top's 5,212
   registers are clocked 10.5 ps later than in 1.1 (378.2 against
   367.7 ps), and the partitions' 23,928 registers 1.3 ps earlier (358.1
   against 359.4 ps), so the engine-wide mean moved only 0.8 ps (361.7
