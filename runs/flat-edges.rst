@@ -472,7 +472,21 @@ shift mode then read:
 
 The buffers change the top's layout, and they were found while the clean
 run of release 1.2 was already under way, so 1.2 does not have them and
-``flat_edges`` stays in ``signoff/pending`` for it. The top's ``scan_in``
+``flat_edges`` stays in ``signoff/pending`` for it.
+
+We then tried to place the buffers inside the top's route repair, ahead of
+its repair, on a copy of the tenth run's build
+(``/var/cache/khella/dev15``). Neither form ran:
+
+* ``insert_buffer`` in the flow's session stopped with signal 8 inside the
+  legalizer (``dpl::Opendp::pointOffMacro`` from
+  ``rsz::Resizer::insertBufferPostProcess``), although the same command ran
+  in the script's own session.
+* Cells made and connected in the database stopped ``repair_design`` with
+  ``[ERROR EST-0104] inconsistent parasitics state``.
+
+So the buffers are not in the flow yet. A stage of their own on the routed
+database, as the trial script is, ran clean. The top's ``scan_in``
 nets have the same shape on the input side. There the views are
 pessimistic at SS (up to -78.6 ps at ``u_bank6/scan_in``, whose top net
 carries 121 fF) and +4.8 ps optimistic at FF at ``u_bank1/scan_in``, inside
