@@ -28,7 +28,7 @@ that was tried on a copy of the layout.
   run ended "signoff: 11 passed, 0 failed" (`runs/make-signoff.rst`,
   seventh run).
 * Release 1.1 (layout of 725317d, records at b89588f) is not signed off.
-  Its clean run failed the edge comparison at SS by up to 60 ps, because
+  Its clean run failed the edge comparison at SS by about 60 ps, because
   its views were indexed by load only. Its figures are in
   `runs/make-signoff.rst`, ninth run.
 
