@@ -22,6 +22,7 @@ endef
 include flow/cpe_bank/rules.mk
 include flow/cpe/rules.mk
 include flow/views.mk
+include flow/eco.mk
 
 # FUNCTION
 function:
