@@ -289,7 +289,10 @@ The host raises ``reg_req`` with address, write flag and data and holds
 them until ``reg_ack`` rises (the four-phase handshake of the interface
 specification, section Registers). Inside, the request and the acknowledge
 each cross through a two-flop synchronizer, and ``reg_rdata`` crosses as
-data qualified by the acknowledge. The engine's own SDC bounds these
+data qualified by the acknowledge. While ``rst_n`` is low the register
+side ignores the acknowledge and holds a pending access, which the core
+serves again after the reset, so no access is acknowledged with a result
+that the reset undoes. The engine's own SDC bounds these
 crossings to one core period and keeps them out of hold checks, so the chip
 needs no exception of its own beyond treating ``clk`` and ``reg_clk`` as
 asynchronous.
@@ -529,7 +532,8 @@ Resets
 ======
 
 Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer at the west end. Every other register takes a
+two-flop synchronizer at the west end. ``rst_n`` also has a second one on
+``reg_clk``, through which the register port sees the core reset. Every other register takes a
 synchronous reset, so each clock must run while its reset is low.
 
 .. list-table::
@@ -543,7 +547,8 @@ synchronous reset, so each clock must run while its reset is low.
      - 16 ``clk`` cycles
      - The core leaves reset in one cycle, then every bank sweeps its
        directory. Ready outputs rise within 150 ``clk`` cycles of the
-       release.
+       release. A register access pending during the reset is served after
+       it, with the new state.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Resets the register port side only. Traffic and the core registers
@@ -555,13 +560,13 @@ specification, section Cache-side rules), which also covers a reset of the
 engine alone. Either reset may come from any clock domain, because the path
 from each pin to its synchronizer is bounded to one period of its clock and
 has no hold check.
-When ``test_mode`` is 1 both synchronizers pass their pin straight through,
+When ``test_mode`` is 1 every reset synchronizer passes its pin straight through,
 and the tester drives the resets.
 
 Scan
 ====
 
-Every flop except the four synchronizer flops is a scan flop. The chains
+Every flop except the six flops of the three reset synchronizers is a scan flop. The chains
 shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
 100 MHz. ``scan_en`` also opens every clock gate. Scan ports are timed to
 3 ns in shift mode. The counts below come from the Verilator shift

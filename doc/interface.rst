@@ -189,7 +189,7 @@ Ports
      - in
      - static
      - west
-     - When 1, both reset synchronizers pass their reset pin straight through
+     - When 1, the reset synchronizers pass their reset pin straight through
    * - ``scan_in``
      - 10
      - in
@@ -530,7 +530,8 @@ of cycles between the entry and a repeat reaching the window, the repeat is
 dropped when *d* is at most 16 (*L* - 1) and passed on when *d* is more than
 16 *L*. Between these the outcome depends on the prescaler phase and is
 free. With the reset value of 16 this is 240 and 256 cycles. A
-``window_life`` of 0 turns the window off. A new value applies to every entry,
+``window_life`` of 0 turns the window off. Events passed while
+``window_life`` is 0 are still entered. A new value applies to every entry,
 including those already made. In an otherwise idle engine *d* equals the
 distance between the two transfers at one port.
 
@@ -551,10 +552,11 @@ set that is still queued in its bank. It then waits behind that prefetch even
 when it is due earlier, so a context cannot be fetched into a second way
 before the word that evicts it from the first has gone to the cache.
 
-When a request R is entered in its bank's queue (seven cycles after its
-event's transfer at the rx or db pins in an idle engine), at most three words
-due later than R are issued before it. This bound does not cover requests
-held behind a same-set prefetch as above.
+When a request R is entered in its bank's queue (at the seventh ``clk`` edge
+after its event's transfer at the rx or db pins in an idle engine, the eighth
+after qh), at most four words due later than R are sent on ``cq`` from the
+second edge after that until R is sent. The words of every bank count. This
+bound does not cover requests held behind a same-set prefetch as above.
 
 All of this assumes that the live service times, those of every request
 queued or selected, lie within half the range of each other. When the
@@ -707,8 +709,8 @@ read while it counts returns its value at some cycle during the access.
 Latency and throughput
 ======================
 
-In an idle engine, a word is sent on ``cq`` at the 12th ``clk`` edge after
-the transfer of its event at the rx or db pins, and at the 13th after a
+In an idle engine, a word is sent on ``cq`` at the 13th ``clk`` edge after
+the transfer of its event at the rx or db pins, and at the 14th after a
 transfer at the qh pins. The limits are 17 and 20 cycles. This holds for
 every bank and for both kinds of request. Idle means that the ports, queues
 and lanes are empty, at least one prefetch credit is held, no return reaches
@@ -731,6 +733,12 @@ Where requests meet
 
    * - Case
      - Outcome
+   * - Events on different ports
+     - They are merged round-robin. An event can be passed on the way to the
+       window by at most two events of each other port taken at the same
+       edge or later if it came on rx or db, and by at most four if it came
+       on qh. Which of two events for one context taken at one edge is passed
+       on, and which is dropped as its repeat, is free.
    * - Two events for one context within the window lifetime
      - The second is dropped and counted in WINDOW_DROPS.
    * - Two events for one context, window off or lifetime passed
@@ -754,7 +762,7 @@ Where requests meet
        request of a higher bank that reached the top earlier can go first.
    * - A request due earlier than words already shown to the top
      - The bank sends it to the top, which places it ahead of them. At most
-       three words due later are issued before it, as given under Issue.
+       four words due later are sent before it, as given under Issue.
    * - Prefetch credits at 0
      - One selected request waits and is the first word sent when a credit
        comes. Behind it the queues fill (QUEUE_DEPTH requests a bank), then
@@ -790,10 +798,11 @@ middle of traffic, or together with the other in any overlap.
      - Every core register, window, queue, lane, credit count, counter and
        ERROR returns to its reset value and CTRL to 0x00000010. Every
        bank then sweeps its 128 sets to invalid with pin counts and used
-       bits 0. A register request pending during the reset is served after
-       it, with the new state.
-     - The register port side. ``reg_ack`` stays 0 until the request is
-       served.
+       bits 0. A register request pending during the reset (``reg_req``
+       raised and ``reg_ack`` not yet raised when ``rst_n`` falls) is served
+       after it, with the new state.
+     - The register port side, which holds a pending request while
+       ``rst_n`` is low. ``reg_ack`` stays 0 until the request is served.
    * - ``reg_rst_n`` alone
      - The register port side returns to idle with ``reg_ack`` and
        ``reg_rdata`` 0. The next access starts only after the core side has
@@ -820,8 +829,8 @@ directory sweep.
   and no access is acknowledged while the core is in reset. Register accesses
   are served during the sweep.
 * The first access after ``reg_rst_n`` rises is acknowledged within 16
-  ``reg_clk`` cycles, and one pending during a core reset within 8 after
-  ``rst_n`` rises.
+  ``reg_clk`` cycles of its ``reg_req`` rising, and one pending during a core
+  reset within 8 after ``rst_n`` rises.
 
 Minimum lengths
 ---------------
@@ -841,15 +850,17 @@ Minimum lengths
        (1 cycle), and every register then takes its synchronous reset
        (1 cycle). In these 6 cycles the core side of the register handshake,
        the words in flight on the status lanes and the take bus, and every
-       buffer are cleared. The rest is margin, which also covers one more
+       buffer are cleared. A second synchronizer of ``rst_n``, on
+       ``reg_clk``, also asserts at once and releases two ``reg_clk`` edges
+       after ``rst_n`` rises. Until then the register port ignores the core's
+       acknowledge, which the core has dropped by then. The rest is margin, which also covers one more
        reset station in the north channel should placement need it.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - The pin is asynchronous (1 cycle), and the register port side, with
-       its acknowledge synchronizer, takes its synchronous reset at the next
-       edge (1 cycle). The core side of the handshake is not reset. It sees
+     - The pin is asynchronous (1 cycle), and the register port side takes
+       its synchronous reset at the next edge (1 cycle). The core side of the handshake is not reset. It sees
        the request fall within 4 ``clk`` cycles and lowers its acknowledge,
        which the register side waits for after the reset. The rest is
        margin.
 
-In ``test_mode`` both synchronizers pass their reset pin straight through.
+In ``test_mode`` every reset synchronizer passes its reset pin straight through.

@@ -71,7 +71,10 @@ and the issue stage that collects the bank lanes.
 * Register block. Core-domain registers reached from ``reg_clk`` through the
   four-phase handshake. The request and the acknowledge each cross through a
   two-flop synchronizer, and ``reg_rdata`` crosses as data qualified by the
-  acknowledge.
+  acknowledge. A copy of the core reset synchronizer on ``reg_clk`` tells the
+  register side that the core is in reset from the moment ``rst_n`` falls. The
+  register side then ignores the acknowledge and holds a pending access, which
+  the core serves again after the reset.
 
 Bank
 ====
@@ -101,7 +104,8 @@ queue.
   and only the slots from there shift. A non-transitive compare near the wrap
   can then misorder, but never drop or repeat an entry.
 * Ids. Each entry takes a 6-bit id from a free list of ``QUEUE_DEPTH`` + 8
-  ids, reused in FIFO order.
+  ids, reused in FIFO order. After reset the free list holds ids 0 to
+  ``QUEUE_DEPTH`` + 7 in ascending order.
 * Take. A take for this bank removes the entry with its id, wherever it
   stands, and frees the id. When a take and an insert fall in one cycle, the
   removal goes first.
@@ -625,8 +629,9 @@ Clocks and resets
 * Synchronizers, reset synchronizers (``cpe_reset_sync``) and clock gates are
   behind wrappers. A clock gate opens on ``scan_en`` and during reset.
 * ``rst_n`` and ``reg_rst_n`` each have a synchronizer at the west end with
-  asynchronous assertion and synchronous release. The synchronizer flops
-  are the only non-scan flops. Every other flop has a synchronous reset or none.
+  asynchronous assertion and synchronous release, and ``rst_n`` has a second
+  one on ``reg_clk`` for the register port. The synchronizer flops are the
+  only non-scan flops. Every other flop has a synchronous reset or none.
 * The core reset goes through two pipeline flops in the north channel to
   every partition's ``rst_n`` pin and is registered once more inside. The top
   logic and the qh registers take their reset at the same depth, so the whole
