@@ -26,6 +26,13 @@ step cpe_function signoff run signoff/cpe.toml --only lock,design,bench,coverage
 step cpe_bank_function signoff run signoff/cpe_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/cpe_bank-function
 step reset_simulation bash scripts/reset_sim.sh
 
+# REGISTER PORT ECO, FUNCTION
+# The patched sources are what the repaired top holds, so their bench, coverage and mutants run
+# as well.
+step cpe_eco_source make eco-source
+step cpe_eco_function signoff run signoff/cpe_eco.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/cpe_eco-function
+step eco_reset_simulation bash scripts/reset_sim.sh --source build/eco/source
+
 # PARTITION THROUGH GLOBAL PLACEMENT
 step cpe_bank_place make bank-place
 step cpe_bank_spares make bank-spares

@@ -4,17 +4,30 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 patch_file=""
+source_dir=""
 if [ "${1:-}" = "--patch" ]; then
   patch_file=$2
+elif [ "${1:-}" = "--source" ]; then
+  source_dir=$2
 fi
 
 # SOURCES
-# The design's own files are simulated. A probe patch is applied to a copy of them.
+# The design's own files are simulated. A probe patch is applied to a copy of them, and an
+# ECO's patched copy (make eco-source) is taken as it stands.
 out=build/ownchecks/reset
 rtl=rtl
+benches=tb
 if [ -n "$patch_file" ]; then
   out=build/ownchecks/reset-$(basename "$patch_file" .patch)
   rtl=$out/rtl
+elif [ -n "$source_dir" ]; then
+  out=build/ownchecks/reset-$(basename "$(dirname "$source_dir")")
+  rtl=$source_dir/rtl
+  benches=$source_dir/tb
+  if [ ! -d "$rtl" ] || [ ! -d "$benches" ]; then
+    echo "reset_sim: FAIL, $source_dir holds no rtl and tb"
+    exit 1
+  fi
 fi
 rm -rf "$out"
 mkdir -p "$out"
@@ -33,7 +46,7 @@ failed=0
 for design in cpe cpe_bank; do
   sources=$(jq -r '.files[]' "designs/$design.json" | sed "s|^rtl/|$rtl/|")
   log=$out/$design.log
-  if ! iverilog -g2012 -o "$out/$design.vvp" -s "${design}_reset_tb" "tb/${design}_reset_tb.sv" \
+  if ! iverilog -g2012 -o "$out/$design.vvp" -s "${design}_reset_tb" "$benches/${design}_reset_tb.sv" \
       $sources models/fakeregfile_128x64.v \
       -l "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -l "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
       > "$out/$design.compile.log" 2>&1; then
