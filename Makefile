@@ -34,9 +34,10 @@ model:
 	bash murphi/run.sh
 
 # SIGN-OFF
-# Both levels from the checkout to GDS and their hand-off views, then the sign-off command at each
-# level, flat timing and the own checks. It takes hours and runs outside CI.
-signoff: top-final views
+# Both levels from the checkout to GDS and their hand-off views, the register port ECO on the
+# top, then the sign-off command at each level, flat timing and the own checks. It takes hours
+# and runs outside CI.
+signoff: top-final views eco
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 test: ci

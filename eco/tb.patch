@@ -1,5 +1,17 @@
 --- a/tb/cpe_tb.sv
 +++ b/tb/cpe_tb.sv
+@@ -166,9 +166,9 @@
+   // ISSUE ORDER WITHIN A BANK
+   // A request due earlier than a word of its bank, whose event came in long enough before that
+   // word left, must leave first. ORDER_DISTANCE is the idle latency from the rx and db pins
+-  // (12 cycles) plus the waits under load. An event waits up to 5 cycles in the port register
++  // (13 cycles) plus the waits under load. An event waits up to 5 cycles in the port register
+   // and skid buffer while the merge serves the three links in turn, and one more when the word
+-  // the bank sent before it is also due ahead of shown entries. Two cycles are margin. A qh event
++  // the bank sent before it is also due ahead of shown entries. One cycle is margin. A qh event
+   // starts one cycle later and waits up to 6 cycles longer in the four-entry FIFO at the west end.
+   // This holds while the bank takes an event every cycle, so a request is not judged once its
+   // bank may have run out of queue room after its event came in.
 @@ -194,12 +194,12 @@
  
    // LANE ORDER

@@ -1,7 +1,7 @@
 # Usage: sta -no_init -exit scripts/flat_timing.tcl, from the project root, with
 # FLAT_MODE (func or shift) and FLAT_CORNER (slow or fast) in the environment. FLAT_TOP and
-# FLAT_BANK name the sign-off output folders of the two levels, and FLAT_OUT the folder for the
-# session's own SDC and parasitics.
+# FLAT_BANK name the sign-off output folders of the two levels, FLAT_OUT the folder for the
+# session's own SDC and parasitics, and FLAT_EXTRA_SDC any further SDC files of the mode.
 set root [pwd]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -138,6 +138,12 @@ foreach pair [top_reference_sdc FLAT $top_out $mode $corner_code $root/constrain
   puts "FLAT $mode $corner reference [join $pair { }]"
 }
 read_sdc $flat_sdc
+# An ECO's own constraints of the mode (FLAT_EXTRA_SDC) follow the base ones, as in its sign-off.
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  foreach extra $::env(FLAT_EXTRA_SDC) {
+    read_sdc [need $root/$extra]
+  }
+}
 set_propagated_clock [all_clocks]
 
 # REPORT

@@ -3,7 +3,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-8}
-mkdir -p build/signoff/logs
+mkdir -p build/signoff/logs build/ownchecks
 passed=0
 failed=0
 failures=()
@@ -77,10 +77,39 @@ for level in cpe_bank cpe; do
 done
 step cpe_targets env CHECK_DB=build/cpe/final.odb \
   openroad -no_init -no_splash -exit -threads 4 scripts/check_top.tcl
-# The top's shift simulation is the longest step, so it runs last.
+
+# REGISTER PORT ECO
+# The repaired top is judged again in full: the sign-off command, flat timing with the
+# partition, the edges, and the own checks on its patched sources and database.
+step cpe_eco signoff run signoff/cpe_eco.toml -j "$cores" --record --out build/signoff/cpe_eco-full
+for mode in func shift; do
+  extra=$(ls eco/cpe_$mode.sdc 2>/dev/null)
+  for corner in slow fast; do
+    step eco_flat_${mode}_${corner} env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_EXTRA_SDC="$extra" \
+      FLAT_TOP=build/signoff/cpe_eco-full FLAT_OUT=build/signoff/eco-flat-$mode-$corner \
+      sta -no_init -exit scripts/flat_timing.tcl
+    step eco_flat_edges_${mode}_${corner} env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_EDGES=1 \
+      FLAT_EXTRA_SDC="$extra" FLAT_TOP=build/signoff/cpe_eco-full FLAT_OUT=build/signoff/eco-flat-edges-$mode-$corner \
+      sta -no_init -threads 4 -exit scripts/flat_timing.tcl
+  done
+done
+step eco_reset_simulation bash scripts/reset_sim.sh --source build/eco/source
+step cpe_eco_spares env SPARE_START=build/cpe/spared.odb SPARE_FINAL=build/eco/final.odb \
+  openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
+step cpe_eco_targets env CHECK_DB=build/eco/final.odb \
+  openroad -no_init -no_splash -exit -threads 4 scripts/check_top.tcl
+step pins_cpe_eco bash -c "PIN_DB=build/eco/final.odb PIN_DOC=build/ownchecks/pins_cpe_eco.rst \
+  openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl && \
+  diff -I 'SHA-256' doc/pins_cpe.rst build/ownchecks/pins_cpe_eco.rst"
+step eco_checksums sha256sum build/eco/final.odb build/cpe/results/asap7/cpe/eco/6_final.gds
+
+# The shift simulations are the longest steps, so they run last.
 step cpe_scan_shift bash scripts/scan_shift.sh --top cpe --timeout 7200 \
   $(for chain in 0 1 2 3 4 5 6 7 8 9; do echo "--chain scan_in[$chain]:scan_out[$chain]"; done) \
   build/cpe/final.odb build/cpe_bank/final.odb
+step cpe_eco_scan_shift bash scripts/scan_shift.sh --top cpe --timeout 7200 \
+  $(for chain in 0 1 2 3 4 5 6 7 8 9; do echo "--chain scan_in[$chain]:scan_out[$chain]"; done) \
+  build/eco/final.odb build/cpe_bank/final.odb
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
