@@ -500,6 +500,16 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,368
+   * - `register-port-eco`_
+     - cpe
+     - 495142f
+     - functional ECO on 1.2's final database, routed
+     - +9.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,369
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference
@@ -533,3 +543,4 @@ views indexed by slew and the top rebuilt on them are in `views-slew`_.
 .. _mutants: mutants.rst
 .. _flat-edges: flat-edges.rst
 .. _views-slew: views-slew.rst
+.. _register-port-eco: register-port-eco.rst

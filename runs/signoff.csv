@@ -30,3 +30,21 @@ cpe_bank,setup_slack_ns,0.000722
 cpe_bank,synth_cells,23251
 cpe_bank,timed_endpoints,13692
 cpe_bank,wire_length_um,189465
+cpe_eco,bench_latency_qh_cycles,14
+cpe_eco,bench_latency_west_cycles,13
+cpe_eco,bench_rate_permille,1000
+cpe_eco,bench_skew_in_order_rate_permille,1000
+cpe_eco,bench_skew_rate_permille,1000
+cpe_eco,cell_area_um2,5369.26
+cpe_eco,core_area_um2,88650.4
+cpe_eco,die_area_um2,92238.9
+cpe_eco,excepted_endpoints,369
+cpe_eco,exceptions,19
+cpe_eco,hold_slack_ns,0.008962
+cpe_eco,max_delays_ns,19.119
+cpe_eco,period_ns,1.119
+cpe_eco,power_mw,239.998
+cpe_eco,setup_slack_ns,0.009475
+cpe_eco,synth_cells,31989
+cpe_eco,timed_endpoints,22493
+cpe_eco,wire_length_um,326626
