@@ -133,6 +133,10 @@ Frozen: 8 cells added, none moved, removed or resized, 108 nets routed
 again. Ports, placement, clock tree (the two new flops excepted), pins, pin
 order and outline are unchanged.
 
+``make eco NUM_CORES=11`` was run a second time in another checkout of
+495142f, on a copy of the base build, and gave the same ODB and GDS, so the
+stage repeats bit for bit from the same inputs at that thread count.
+
 Own checks on the same build, stepped as ``scripts/signoff.sh`` steps them:
 
 .. list-table::
@@ -210,4 +214,3 @@ Not run
   and own steps were run one by one on that build, as listed above.
 * The hand-off views, budgets and port-clock tables were not written again
   from the ECO's database. They still describe release 1.2.
-* The ECO stage was run once. Whether it repeats bit for bit was not shown.

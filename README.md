@@ -16,6 +16,14 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 The design counts as signed off only when one clean `make signoff` gives
 SIGNOFF PASS at every level and every own script passes.
 
+The current top is release 1.2's layout with the register port ECO
+(495142f). A register access pending over a reset of `rst_n` alone is now
+held and served after the reset, with the new state, and no access is
+acknowledged while `rst_n` is low. The ECO's sign-off gave SIGNOFF PASS (30
+passed), and every own script on it passed but the same edge comparison
+that 1.2 misses (see Register port ECO below). No clean `make signoff` has yet run with the ECO
+in it, so the ECO is not signed off either.
+
 Release 1.2 is the layout of 51f836a. Its clean run gave SIGNOFF PASS at
 both levels, also with `signoff run --release`, and every own script passed
 but one. The edge comparison in shift mode at SS found the top's sign-off
@@ -142,6 +150,52 @@ The top's layout picture above is of the tenth run's final database. The
 partition's picture in the plan is of the 1.1 build, since its layout did
 not change (`scripts/layout_image.tcl`).
 
+### Register port ECO
+
+The repair is a functional ECO on release 1.2's final top database
+(`runs/register-port-eco.rst`). The frozen RTL and testbench stay as they
+are. `eco/rtl.patch` adds a copy of the core reset synchronizer on
+`reg_clk`, through which the register port ignores the acknowledge while the
+core is in reset. `eco/tb.patch` restores the testbench's register monitor
+and lane order check to the interface rules and adds a sweep of minimum
+core resets across the register handshake. `make eco` applies both to a
+copy, synthesizes it as the equivalence reference and runs
+`flow/eco/register_port.tcl` on the release's final database, which adds
+eight cells near the register port and routes the changed nets again.
+`signoff/cpe_eco.toml` judges the result with the top's limits, a
+`[frozen]` table against the release's database and its own size goals.
+
+The figures below come from one build of 495142f. `make top-final
+NUM_CORES=11` rebuilt both levels from an empty `build/` (partition ODB
+f0231966c6db10ae, top ODB 3d57a70482afc088, equal to 1.2's), `make eco`
+made the ECO, and the sign-off and own steps of `scripts/signoff.sh` were
+run one by one on that build.
+
+| Check | Measured | Run |
+|---|---|---|
+| Bench on the patched sources | 12 runs pass, 12.1 s; on the frozen RTL `reset_core` fails at 12 of 27 points of each access | `signoff cpe_eco`, bench |
+| Coverage, mutants | 99.8% lines, 99.3% branches; 30 of 30, 20 of 20 | `signoff cpe_eco` |
+| Equivalence with the patched RTL's netlist, crossings | pass (the new synchronizer listed as a reset crossing) | `signoff cpe_eco` |
+| Frozen against 1.2's database | 8 cells added, 0 moved, removed or resized; ports, placement, clock tree, pins and outline kept | `signoff cpe_eco`, frozen and goals |
+| Top setup SS, hold FF | setup +9.5 ps; hold +9.1 ps in func, +9.0 ps in shift; recovery +280.7 ps at the new synchronizer; removal +16.6 ps | `signoff cpe_eco` |
+| DRC, LVS, routing, IR | clean; IR drop 1.59% at 240.0 mW | `signoff cpe_eco` |
+| Flat timing | setup +5.9 ps at SS, hold +8.1 ps at FF, both modes | `scripts/flat_timing.tcl` |
+| Edges against flat timing | func and shift at FF pass; **shift at SS +6.2 ps at `scan_out[5]`, fails as in 1.2** | `scripts/flat_timing.tcl` with `FLAT_EDGES` |
+| Partition | SIGNOFF PASS, 29 passed (unchanged database) | `signoff cpe_bank` |
+| Own checks | reset simulation, spares, `check_top.tcl` (SLVT 1,130 of 35,518), pin order and the top's scan shift pass | `scripts/signoff.sh` steps |
+| Sign-off verdict | **SIGNOFF PASS, 30 passed**; a first run, started before the partition's own run had ended, failed only `levels` | `signoff cpe_eco` |
+
+ECO checksums: top ODB 34f08e43995df477, GDS 08a5de71bd093630. The
+hand-off views, budgets and port clock tables were not written again from
+the ECO's database and still describe 1.2. The ECO stage repeats
+bit for bit, shown once: `make eco NUM_CORES=11` in a second checkout of
+495142f, on a copy of the base build, gave the same ODB and GDS.
+
+`scripts/scan_out_buffers.tcl` (the trial buffers at the partitions'
+`scan_out` pins) runs by hand on the top's final database of 51f836a's
+layout, and `flow/eco/register_port.tcl` runs in `make eco` on the final
+database of 51f836a's layout, which 495142f rebuilds unchanged.
+
 ### Release 1.1
 
 Release 1.1 added the spare cells at both levels, the partition's crossing
@@ -159,6 +213,7 @@ and checksums are in `runs/make-signoff.rst`, ninth run.
 | `models/` | simulation model of the `fakeregfile_128x64` SRAM macro |
 | `model/`, `tb/` | reference model, the top-level testbench, the partition and lane-buffer testbenches, and the benches of the own checks |
 | `murphi/` | directory-protocol and bank-pipeline models (`make model`) |
+| `eco/` | the register port ECO's RTL and testbench patches and its shift-mode SDC |
 | `constraints/` | SDC of each level in `func` and `shift`, and the flow's SDC with the scan enable free |
 | `flow/` | OpenROAD-flow-scripts settings and the project's floorplan, pin, power-grid, scan, clock, repair and view scripts |
 | `designs/`, `signoff/` | sign-off configuration of each level; the `*.limits.toml` files are the specification's |
@@ -178,18 +233,21 @@ The test command is
 
     make ci
 
-which runs the bench, coverage and mutants of both levels with `signoff`, the
-four-state reset simulation, the partition flow through global placement with
+which runs the bench, coverage and mutants of both levels with `signoff`, and
+of the register port ECO's patched sources (`make eco-source`), the
+four-state reset simulation of the frozen and the patched sources, the partition flow through global placement with
 its floorplan check and scan shift simulation, the own checks on their bad
 inputs, and `signoff --early` on the
 placed partition with its spare cells and on the top's synthesized netlist.
 
 `make signoff` builds both levels from the checkout to GDS (`bank-final`,
-the partition's hand-off views, `top-final`, the top's views), then runs
+the partition's hand-off views, `top-final`, the top's views) and the
+register port ECO on the top (`eco`), then runs
 `signoff` at each level, flat timing in both modes at both corners, the
 comparison of the partition edges with the top's sign-off, the views check,
 the port clock and budget figures, the pin orders against `doc/`, the final
-checksums and the own checks (`scripts/signoff.sh`). It takes hours and runs
+checksums and the own checks (`scripts/signoff.sh`), and then `signoff`,
+flat timing, the edges and the own checks again on the ECO's top. It takes hours and runs
 outside CI. Stage targets: `bank-place`, `bank-spares`, `bank-cts`,
 `bank-grt`, `bank-route`, `bank-final`, `top-synth`, `top-place`,
 `top-spares`, `top-cts`, `top-grt`, `top-route`, `top-final`. The top is
