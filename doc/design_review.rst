@@ -5,7 +5,8 @@ Design review
 This table keeps the cases in which the plan failed when concrete cases were
 worked through it. Each row gives the failing case, its severity, the fix now
 in the specification, and the bench test or run that shows it. Rows R1 to R6
-were worked against the plan with F1 to F8 already fixed. Bench tests are
+were worked against the plan with F1 to F8 already fixed. E1 and E2 were
+found by working cases through the register port repair after it was made. Bench tests are
 named as in the testbench, and ``make model`` runs the Murphi models.
 
 .. list-table::
@@ -205,3 +206,27 @@ rows are what that pass found.
      - low
      - Each rule is stated in the plan.
      - skew, order, directory
+   * - E1
+     - Register port repair. ``rst_n`` falls within a few tens of ps before
+       the ``reg_clk`` edge at which an access completes. The asynchronous
+       mask reaches ``request``, ``reg_ack`` and the ``reg_rdata`` enables by
+       paths of different delay, so ``reg_ack`` can rise while ``request``
+       stays up. The core serves the access again after the reset, a stray
+       acknowledge follows, and the next access is completed with it and
+       never made. A read completed in that window can take a mixed word.
+     - medium
+     - None yet. Only ``reg_ack`` should sample the asynchronous mask, with
+       ``request`` and the read data following from it, about 64 more cells
+       with a shadow of ``reg_rdata``. Open in ``signoff/pending``.
+     - a skewed-delay model of the port, outside the bench
+   * - E2
+     - Register port repair with ``test_mode`` at 1. The bypass lifts the
+       mask as ``rst_n`` rises, while a pre-reset acknowledge can still be in
+       the acknowledge synchronizer for up to 19.4 ns after the fall, longer
+       than the minimum reset of 17.9 ns. 8 of 86 reads and 3 of 86 writes
+       of a sweep then complete with pre-reset results.
+     - low
+     - None yet. Tie the new synchronizer's ``test_mode`` to 0, or state a
+       longer minimum in test mode. Register accesses in test mode are not
+       a functional use. Open in ``signoff/pending``.
+     - a sweep with ``test_mode`` at 1, outside the bench

@@ -851,9 +851,10 @@ Minimum lengths
        (1 cycle). In these 6 cycles the core side of the register handshake,
        the words in flight on the status lanes and the take bus, and every
        buffer are cleared. A second synchronizer of ``rst_n``, on
-       ``reg_clk``, also asserts at once and releases two ``reg_clk`` edges
-       after ``rst_n`` rises. Until then the register port ignores the core's
-       acknowledge, which the core has dropped by then. The rest is margin, which also covers one more
+       ``reg_clk``, also asserts at once and, outside ``test_mode``, releases
+       two ``reg_clk`` edges after ``rst_n`` rises. Until then the register
+       port ignores the core's acknowledge, which the core has dropped by
+       then. The rest is margin, which also covers one more
        reset station in the north channel should placement need it.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles

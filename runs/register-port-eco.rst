@@ -206,6 +206,30 @@ chain 9 between the two flops, and it is timed in both modes. Removal at
 ``reg_clk`` leaf net (``clknet_2_2__leaf_reg_clk_regs``) that took the two
 new flops and was routed again.
 
+Review
+======
+
+Concrete cases were worked through the repaired port afterwards, in
+zero-delay simulation of a copy of the patched sources and in a model of
+the port with skewed internal delays. 3,296 falls of a minimum ``rst_n``
+across the handshake, in 97 ps steps at four ``reg_clk`` phases, all ended
+correctly, and the stale acknowledge is gone about 6.5 ns before the mask
+lifts. Two faults were found and are open (design review E1 and E2,
+``signoff/pending``):
+
+* With ``rst_n`` falling tens of ps before the edge at which an access
+  completes, the asynchronous mask can reach ``reg_ack`` and ``request``
+  differently. In the skewed model ``reg_ack`` rose with ``request`` still
+  up, the write was made again after the reset, and a stray acknowledge
+  completed the next access, which was never made. The bench's 1.5 ns
+  sweep in zero-delay simulation does not reach this window.
+* With ``test_mode`` at 1 the bypass lifts the mask as ``rst_n`` rises,
+  before a pre-reset acknowledge has left the synchronizer, and 11 of 172
+  accesses of a sweep completed with pre-reset results.
+
+Neither fix fits this ECO as run: the first needs about 64 more cells, and
+both need a new layout ECO and sign-off run.
+
 Not run
 =======
 

@@ -191,6 +191,13 @@ the ECO's database and still describe 1.2. The ECO stage repeats
 bit for bit, shown once: `make eco NUM_CORES=11` in a second checkout of
 495142f, on a copy of the base build, gave the same ODB and GDS.
 
+Left open after the ECO, in `signoff/pending` and the design review
+(E1, E2): `rst_n` falling within tens of ps before the `reg_clk` edge at
+which an access completes can leave the register port with `reg_ack` and
+`request` both high, and with `test_mode` at 1 the new synchronizer's bypass
+lifts too early for a minimum-length reset. Both were found by working
+cases through the repaired port, outside the bench.
+
 `scripts/scan_out_buffers.tcl` (the trial buffers at the partitions'
 `scan_out` pins) runs by hand on the top's final database of 51f836a's
 layout, and `flow/eco/register_port.tcl` runs in `make eco` on the final
