@@ -74,7 +74,7 @@
            host_state = HOST_WAIT_ACK;
          end
        HOST_WAIT_ACK:
-@@ -889,6 +895,19 @@
+@@ -889,6 +895,20 @@
      endcase
    endfunction
  
@@ -88,13 +88,25 @@
 +      default: return;
 +    endcase
 +    if (value !== expected)
-+      fail($sformatf("read of %s pending over the core reset returned %08h, expected %08h", register_name(host_address), value, expected));
++      fail($sformatf("read of %s pending over the core reset%s returned %08h, expected %08h, acknowledged %0.2f ns after rst_n fell",
++                     register_name(host_address), test_mode ? " in test mode" : "", value, expected, reg_edge_time - core_fall_time));
 +  endfunction
 +
    function automatic void reg_sample();
      bit ack;
      bit near_core_reset;
-@@ -925,8 +944,11 @@
+@@ -901,7 +921,9 @@
+     if (reg_rst_n !== 1'b1) begin
+       if (judging && reg_reset_before && (ack || reg_rdata !== '0))
+         fail($sformatf("reg_ack %0d, reg_rdata %08h while reg_rst_n is low", ack, reg_rdata));
+-      rdata_held = 1'b0;
++      // From the reset on, reg_rdata holds 0 until the next acknowledge.
++      rdata_held = reg_reset_before;
++      rdata_hold = '0;
+     end else if (judging && !reg_reset_before) begin
+       if (ack && !ack_before) begin
+         int latency;
+@@ -925,8 +947,11 @@
            if (latency > ack_latency_high)
              ack_latency_high = latency;
          end
@@ -108,7 +120,16 @@
          rdata_held = 1'b1;
          rdata_hold = reg_rdata;
        end else if (!ack && ack_before && req_before)
-@@ -960,8 +982,21 @@
+@@ -937,7 +962,7 @@
+         req_fall_cycle = reg_cycle;
+       if (ack && !reg_req && !core_clock_slow && reg_cycle - req_fall_cycle > REG_ACK_LIMIT)
+         fail($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell", reg_cycle - req_fall_cycle));
+-    end else
++    end else if (!judging)
+       rdata_held = 1'b0;
+ 
+     if (reg_rst_n === 1'b1 && reg_reset_before)
+@@ -960,8 +985,21 @@
      end
    end
  
@@ -131,7 +152,7 @@
  
    always @(posedge rst_n)
      core_rise_time = $realtime;
-@@ -1005,6 +1040,9 @@
+@@ -1005,6 +1043,9 @@
      reg_access(1'b1, address, value, ignored, aborted);
      if (aborted)
        fail($sformatf("write of %s was cut off", register_name(address)));
@@ -141,7 +162,7 @@
      if (address[15:2] == REG_CTRL[15:2]) begin
        ctrl_value = value & CTRL_MASK;
        window.life = int'(ctrl_value[4:0]);
-@@ -2229,7 +2267,42 @@
+@@ -2229,7 +2270,42 @@
      svc_next = base + 16'(1000 * shown + 2000);
    endtask
  
@@ -184,7 +205,7 @@
      start_engine();
      exact = 1'b1;
      auto_fill = 1'b0;
-@@ -2248,7 +2321,28 @@
+@@ -2248,7 +2324,28 @@
        top_up_credits();
        settle();
      end
@@ -214,7 +235,7 @@
                     lane_judged, lane_most_later));
      check_counters("lanes");
    endtask
-@@ -2728,6 +2822,134 @@
+@@ -2728,6 +2825,153 @@
      if (issued.size() != mark)
        fail($sformatf("%0d words issued after a core reset that came while they waited for credits", issued.size() - mark));
      check_counters("after a core reset with requests waiting for credits");
@@ -224,13 +245,13 @@
 +    check_counters("after register accesses over core resets");
 +  endtask
 +
-+  // Holds rst_n low for exactly the minimum, measured in clk periods from the fall.
-+  task automatic core_reset_from_now();
++  // Holds rst_n low for the minimum, measured in clk periods from the fall, and extra ns more.
++  task automatic core_reset_from_now(real extra = 0.0);
 +    realtime phase;
 +    phase = $realtime - clk_edge_time;
 +    rst_n = 1'b0;
 +    wait_cycles(CORE_RESET_CYCLES);
-+    #(phase);
++    #(phase + extra);
 +    rst_n = 1'b1;
 +  endtask
 +
@@ -251,7 +272,7 @@
 +  // CTRL, 1 reads it, 2 reads ERROR and 3 clears it. An access still pending at the fall is
 +  // made after the reset, on the reset state. One acknowledged at an earlier reg_clk edge was
 +  // made before it.
-+  task automatic access_over_core_reset(int kind, real delay, output bit served_after, output real after_rise);
++  task automatic access_over_core_reset(int kind, real delay, real extra, output bit served_after, output real after_rise);
 +    bit write;
 +    bit aborted;
 +    bit completed;
@@ -269,7 +290,9 @@
 +    label = "read";
 +    if (write)
 +      label = "write";
-+    label = $sformatf("%s of %s with rst_n falling %0.1f ns after reg_req", label, register_name(address), delay);
++    label = $sformatf("%s of %s with rst_n falling %0.2f ns after reg_req", label, register_name(address), delay);
++    if (test_mode)
++      label = $sformatf("%s in test mode, low for %0.2f ns", label, CORE_RESET_CYCLES * clk_period + extra);
 +
 +    if (kind < 2)
 +      reg_write(REG_CTRL, 32'h0A);
@@ -281,7 +304,7 @@
 +      begin
 +        @(posedge reg_req);
 +        #(delay);
-+        core_reset_from_now();
++        core_reset_from_now(extra);
 +      end
 +    join
 +    if (aborted) begin
@@ -325,18 +348,35 @@
 +  // The fall of rst_n is moved across the whole handshake, from the request through the core's
 +  // access to the acknowledge at the pin.
 +  task automatic registers_over_core_reset();
-+    localparam int POINTS = 27;
-+    localparam real STEP_NS = 1.5;
-+    string names [4] = '{"CTRL write", "CTRL read", "ERROR read", "ERROR clear"};
-+    int served_after [4] = '{0, 0, 0, 0};
-+    real slowest [4] = '{0.0, 0.0, 0.0, 0.0};
 +    traffic_on = '{0, 0, 0};
 +    settle();
-+    for (int point = 0; point < POINTS; point++)
++    reset_sweep(27, 1.5);
++
++    // In test mode the core's reset synchronizer passes rst_n straight through, and the core
++    // leaves its reset two clk edges earlier than in functional mode. The sweep is finer, the
++    // reset up to half a clk period longer, and the two ERROR accesses take turns.
++    test_mode = 1'b1;
++    reset_sweep(49, 40.0 / 48);
++    test_mode = 1'b0;
++  endtask
++
++  task automatic reset_sweep(int points, real step_ns);
++    string names [4] = '{"CTRL write", "CTRL read", "ERROR read", "ERROR clear"};
++    int tried [4] = '{0, 0, 0, 0};
++    int served_after [4] = '{0, 0, 0, 0};
++    real slowest [4] = '{0.0, 0.0, 0.0, 0.0};
++    string mode;
++    mode = test_mode ? " in test mode" : "";
++    for (int point = 0; point < points; point++)
 +      for (int kind = 0; kind < 4; kind++) begin
 +        bit served;
 +        real after_rise;
-+        access_over_core_reset(kind, STEP_NS * point, served, after_rise);
++        real extra;
++        if (test_mode && kind >= 2 && kind % 2 != point % 2)
++          continue;
++        extra = test_mode ? 0.5 * clk_period * (point % 5) / 4.0 : 0.0;
++        access_over_core_reset(kind, step_ns * point, extra, served, after_rise);
++        tried[kind]++;
 +        if (served) begin
 +          served_after[kind]++;
 +          if (after_rise > slowest[kind])
@@ -344,8 +384,8 @@
 +        end
 +      end
 +    foreach (names[kind])
-+      note($sformatf("%s over a minimum core reset: %0d of %0d points pending at the fall and acknowledged up to %0.2f reg_clk cycles after rst_n rose, the rest acknowledged before it",
-+                     names[kind], served_after[kind], POINTS, slowest[kind] / reg_period));
++      note($sformatf("%s over a minimum core reset%s: %0d of %0d points pending at the fall and acknowledged up to %0.2f reg_clk cycles after rst_n rose, the rest acknowledged before it",
++                     names[kind], mode, served_after[kind], tried[kind], slowest[kind] / reg_period));
    endtask
  
    task automatic reg_reset_at(int offset);

@@ -32,6 +32,7 @@ step reset_simulation bash scripts/reset_sim.sh
 step cpe_eco_source make eco-source
 step cpe_eco_function signoff run signoff/cpe_eco.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/cpe_eco-function
 step eco_reset_simulation bash scripts/reset_sim.sh --source build/eco/source
+step eco_reg_port_timing bash eco/reg_port_timing/run.sh
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step cpe_bank_place make bank-place
