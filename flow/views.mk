@@ -1,5 +1,6 @@
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, written from their final databases.
+# The top's are written from the register port ECO's database, which is the one handed off.
 # These rules do not build the databases, so the views can be written again without a layout
 # run. make signoff builds the layouts first.
 VIEWS := $(BUILD)/views
@@ -37,8 +38,8 @@ VIEW_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEW_DB_cpe_bank := $(BANK_BUILD)/final.odb
 VIEW_GDS_cpe_bank := $(BANK_BUILD)/final.gds
 VIEW_RC_cpe_bank := $(FLOW_HOME)/platforms/asap7/setRC.tcl
-VIEW_DB_cpe := $(CPE_BUILD)/final.odb
-VIEW_GDS_cpe := $(CPE_RESULTS)/6_final.gds
+VIEW_DB_cpe := $(BUILD)/eco/final.odb
+VIEW_GDS_cpe := $(CPE_BUILD)/results/asap7/cpe/eco/6_final.gds
 VIEW_RC_cpe := $(FLOW_HOME)/platforms/asap7/setRC.tcl $(CURDIR)/flow/cpe/final_rc.tcl
 
 # LAYOUT VIEWS
@@ -58,6 +59,8 @@ $(VIEWS_BANK)/cpe_bank.lef: $(STAMPS)/views_cpe_bank_layout.sha
 	mkdir -p $(VIEWS_BANK) $(VIEWS_LOGS)
 	cp $(VIEW_GDS_cpe_bank) $(VIEWS_BANK)/cpe_bank.gds
 	$(call view_layout,cpe_bank)
+
+$(STAMPS)/views_cpe_layout.sha: $(BUILD)/eco/final.odb
 
 $(VIEWS_CPE)/cpe.lef: $(STAMPS)/views_cpe_layout.sha
 	mkdir -p $(VIEWS_CPE) $(VIEWS_LOGS)
@@ -139,6 +142,8 @@ $(eval $(call stamp,pins_cpe,$(VIEW_DB_cpe) scripts/pin_order.tcl))
 
 doc/pins_cpe_bank.rst: $(STAMPS)/pins_cpe_bank.sha
 	PIN_DB=$(VIEW_DB_cpe_bank) PIN_DOC=$@ openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
+
+$(STAMPS)/pins_cpe.sha: $(BUILD)/eco/final.odb
 
 doc/pins_cpe.rst: $(STAMPS)/pins_cpe.sha
 	PIN_DB=$(VIEW_DB_cpe) PIN_DOC=$@ openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl

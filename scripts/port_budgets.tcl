@@ -2,7 +2,8 @@
 # build folder that holds signoff/cpe_bank-full and signoff/cpe-full (build), BUDGET_COMMIT the
 # commit that build was made from, BUDGET_DOC the table that it writes (doc/budgets.rst), and
 # BUDGET_WORK the folder for the sessions' logs (build/ownchecks/port_budgets). BUDGET_LEVELS
-# limits the levels (cpe_bank cpe).
+# limits the levels (cpe_bank cpe), and BUDGET_TOP names the top's sign-off folder where it is not
+# signoff/cpe-full (signoff/cpe_eco-full for the ECO).
 #
 # It measures each port group of both levels against its budget in functional mode: the worst
 # setup slack at SS and the worst hold slack at FF of the paths that start or end at the group,
@@ -20,7 +21,8 @@ if {$reference ni {top engine}} {
   puts "BUDGETS FAIL BUDGET_REFERENCE is $reference, not top or engine"
   exit 2
 }
-set outputs [dict create cpe_bank $build/signoff/cpe_bank-full cpe $build/signoff/cpe-full]
+set top_folder [expr {[info exists ::env(BUDGET_TOP)] ? $::env(BUDGET_TOP) : "cpe-full"}]
+set outputs [dict create cpe_bank $build/signoff/cpe_bank-full cpe $build/signoff/$top_folder]
 
 proc need {path} {
   if {![file exists $path]} {

@@ -1,10 +1,11 @@
 # Usage: sta -no_init -exit scripts/port_clock.tcl, from the project root. PORT_CLOCK_BUILD names
-# the build folder that holds signoff/cpe-full and signoff/cpe_bank-full (build), and
+# the build folder that holds signoff/cpe-full and signoff/cpe_bank-full (build), PORT_CLOCK_TOP
+# the top's sign-off folder where it is another (signoff/cpe_eco-full for the ECO), and
 # PORT_CLOCK_WORK the folder for the corner sessions' logs (build/ownchecks/port_clock).
 set root [pwd]
 set build [expr {[info exists ::env(PORT_CLOCK_BUILD)] ? $::env(PORT_CLOCK_BUILD) : "build"}]
 set work [expr {[info exists ::env(PORT_CLOCK_WORK)] ? $::env(PORT_CLOCK_WORK) : "build/ownchecks/port_clock"}]
-set top_out $build/signoff/cpe-full
+set top_out $build/signoff/[expr {[info exists ::env(PORT_CLOCK_TOP)] ? $::env(PORT_CLOCK_TOP) : "cpe-full"}]
 set bank_out $build/signoff/cpe_bank-full
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set corners {SS FF}

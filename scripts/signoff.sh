@@ -35,17 +35,6 @@ for mode in func shift; do
   done
 done
 
-# HAND-OFF FIGURES
-# The views check compares each level's timing models with its flat timing. The budget tables
-# are written into doc/budgets.rst of this checkout, and once more with the top's inputs counted
-# from the mean arrival over every register of the engine.
-step views_check make --no-print-directory views-check NUM_CORES="$cores"
-step port_clock sta -no_init -exit scripts/port_clock.tcl
-step port_budgets env BUDGET_COMMIT="$(git rev-parse --short HEAD)" sta -no_init -exit scripts/port_budgets.tcl
-step port_budgets_engine env BUDGET_COMMIT="$(git rev-parse --short HEAD)" BUDGET_REFERENCE=engine \
-  BUDGET_DOC=build/ownchecks/budgets_engine.rst BUDGET_WORK=build/ownchecks/port_budgets_engine \
-  sta -no_init -exit scripts/port_budgets.tcl
-
 # PIN ORDERS
 # Written again from the final databases, they must equal the committed tables but for the line
 # that names the database's checksum.
@@ -94,6 +83,7 @@ for mode in func shift; do
   done
 done
 step eco_reset_simulation bash scripts/reset_sim.sh --source build/eco/source
+step eco_reg_port_timing bash eco/reg_port_timing/run.sh
 step cpe_eco_spares env SPARE_START=build/cpe/spared.odb SPARE_FINAL=build/eco/final.odb \
   openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl
 step cpe_eco_targets env CHECK_DB=build/eco/final.odb \
@@ -102,6 +92,18 @@ step pins_cpe_eco bash -c "PIN_DB=build/eco/final.odb PIN_DOC=build/ownchecks/pi
   openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl && \
   diff -I 'SHA-256' doc/pins_cpe.rst build/ownchecks/pins_cpe_eco.rst"
 step eco_checksums sha256sum build/eco/final.odb build/cpe/results/asap7/cpe/eco/6_final.gds
+
+# HAND-OFF FIGURES
+# The top is handed off as the ECO made it. The views check compares each level's timing models
+# with its flat timing. The budget tables are written into doc/budgets.rst of this checkout, and
+# once more with the top's inputs counted from the mean arrival over every register of the engine.
+step views_check make --no-print-directory views-check NUM_CORES="$cores"
+step port_clock env PORT_CLOCK_TOP=cpe_eco-full sta -no_init -exit scripts/port_clock.tcl
+step port_budgets env BUDGET_COMMIT="$(git rev-parse --short HEAD)" BUDGET_TOP=cpe_eco-full \
+  sta -no_init -exit scripts/port_budgets.tcl
+step port_budgets_engine env BUDGET_COMMIT="$(git rev-parse --short HEAD)" BUDGET_TOP=cpe_eco-full \
+  BUDGET_REFERENCE=engine BUDGET_DOC=build/ownchecks/budgets_engine.rst \
+  BUDGET_WORK=build/ownchecks/port_budgets_engine sta -no_init -exit scripts/port_budgets.tcl
 
 # The shift simulations are the longest steps, so they run last.
 step cpe_scan_shift bash scripts/scan_shift.sh --top cpe --timeout 7200 \

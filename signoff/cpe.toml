@@ -14,3 +14,10 @@ sdc = ["constraints/cpe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cpe_shift.sdc"]
+
+# SCAN OUTPUT OF THE REGISTER CLOCK CHAIN
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.reg_rdata"]
+to = ["scan_out"]
+reason = "scan_out[9] leaves the last flop of the reg_clk chain, and is read only in shift mode, where both clocks are one 100 MHz test clock"

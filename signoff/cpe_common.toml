@@ -129,12 +129,6 @@ to = ["u_reg_reset_sync.stage"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the register-port reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.reg_rdata"]
-to = ["scan_out"]
-reason = "scan_out[9] leaves the last flop of the reg_clk chain, and is read only in shift mode, where both clocks are one 100 MHz test clock"
-
 # CONSTANT AND UNREAD PORTS
 [[allow]]
 what = "constant_output"

@@ -20,13 +20,14 @@ sdc = ["constraints/cpe_shift.sdc", "eco/cpe_shift.sdc"]
 [frozen]
 start = "build/cpe/results/asap7/cpe/base/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_core_reset_reg_sync.stage*"]
-reason = "the repair adds the register port's copy of the core reset synchronizer and its gates; every cell of the release stays in place, and the new flops join the reg_clk tree"
+except = ["u_core_reset_reg_sync.stage*", "u_reg_port.rdata_held*"]
+reason = "the repair adds the register port's copy of the core reset synchronizer, the held copy of reg_rdata and their gates; every cell of the release stays in place, and the new flops join the reg_clk tree"
 
 # ECO SIZE
+# Synchronizer 5, handshake 2, read data shown 3 a bit, and 6 buffers for the select and reset.
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 109
 
 [[goal]]
 figure = "cells_removed"
@@ -42,4 +43,12 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_reg_sync.stage"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the register port's copy of the core reset synchronizer"
+reason = "asynchronous assertion and release through the register port's copy of the core reset synchronizer, whose output only reg_ack samples"
+
+# SCAN OUTPUT OF THE REGISTER CLOCK CHAIN
+# The held copy of reg_rdata[23] now ends the chain.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.rdata_held"]
+to = ["scan_out"]
+reason = "scan_out[9] leaves the last flop of the reg_clk chain, and is read only in shift mode, where both clocks are one 100 MHz test clock"
