@@ -215,10 +215,10 @@ rows are what that pass found.
        acknowledge follows, and the next access is completed with it and
        never made. A read completed in that window can take a mixed word.
      - medium
-     - None yet. Only ``reg_ack`` should sample the asynchronous mask, with
-       ``request`` and the read data following from it, about 64 more cells
-       with a shadow of ``reg_rdata``. Open in ``signoff/pending``.
-     - a skewed-delay model of the port, outside the bench
+     - Only ``reg_ack`` samples the core reset on ``reg_clk``. The request
+       falls one edge after ``reg_ack`` rises, and ``reg_rdata`` is selected
+       by ``reg_ack`` between the read data register and a held copy.
+     - ``eco/reg_port_timing`` (gate-level delays, falls in 1 ps steps)
    * - E2
      - Register port repair with ``test_mode`` at 1. The bypass lifts the
        mask as ``rst_n`` rises, while a pre-reset acknowledge can still be in
@@ -226,7 +226,17 @@ rows are what that pass found.
        than the minimum reset of 17.9 ns. 8 of 86 reads and 3 of 86 writes
        of a sweep then complete with pre-reset results.
      - low
-     - None yet. Tie the new synchronizer's ``test_mode`` to 0, or state a
-       longer minimum in test mode. Register accesses in test mode are not
-       a functional use. Open in ``signoff/pending``.
-     - a sweep with ``test_mode`` at 1, outside the bench
+     - The register port's copy of the core reset synchronizer has its
+       ``test_mode`` input tied to 0.
+     - reset_core (sweep with ``test_mode`` at 1)
+   * - E3
+     - Register port repair. ``reg_ack`` samples the core reset as data, and
+       that reset falls at any point of a ``reg_clk`` cycle. A fall within
+       the setup and hold window of the edge at which an access completes
+       can leave ``reg_ack`` metastable. Every reader of ``reg_ack``, the
+       host included, samples it one ``reg_clk`` period later, so it has
+       most of 8 ns to settle, and such a fall happens once a reset at most.
+     - low
+     - None. The one flop that decides is the design's bound on it. A
+       second stage would delay ``reg_ack`` by a cycle on every access.
+     - not covered: no simulation here models metastability

@@ -289,10 +289,14 @@ The host raises ``reg_req`` with address, write flag and data and holds
 them until ``reg_ack`` rises (the four-phase handshake of the interface
 specification, section Registers). Inside, the request and the acknowledge
 each cross through a two-flop synchronizer, and ``reg_rdata`` crosses as
-data qualified by the acknowledge. While ``rst_n`` is low the register
-side ignores the acknowledge and holds a pending access, which the core
-serves again after the reset, so no access is acknowledged with a result
-that the reset undoes. The engine's own SDC bounds these
+data qualified by the acknowledge. ``reg_ack`` alone samples the core
+reset, which reaches the register side asynchronously through a copy of the
+core reset synchronizer on ``reg_clk``. An access completes at the edge at
+which ``reg_ack`` rises. Otherwise it stays pending, and the core serves it
+again after the reset, so no access is acknowledged with a result that the
+reset undoes. The request to the core falls one edge after ``reg_ack``
+rises, and ``reg_rdata`` shows the read data register while ``reg_ack`` is
+high and a held copy of it otherwise. The engine's own SDC bounds these
 crossings to one core period and keeps them out of hold checks, so the chip
 needs no exception of its own beyond treating ``clk`` and ``reg_clk`` as
 asynchronous.
@@ -561,7 +565,9 @@ engine alone. Either reset may come from any clock domain, because the path
 from each pin to its synchronizer is bounded to one period of its clock and
 has no hold check.
 When ``test_mode`` is 1 every reset synchronizer passes its pin straight through,
-and the tester drives the resets.
+and the tester drives the resets. The register port's copy of the core
+reset is the exception. It feeds no reset pin, and it must still wait for
+the core's acknowledge from before the reset to clear.
 
 Scan
 ====
@@ -589,7 +595,7 @@ run, which passed 5,378 bits through each of the ten chains.
      - ``clk``
      - as shifted in
    * - 9, register port side
-     - 57
+     - 89
      - ``reg_clk``
      - inverted
 

@@ -828,6 +828,11 @@ directory sweep.
 * ``reg_ack`` is 0 from the first ``reg_clk`` edge after ``reg_rst_n`` falls,
   and no access is acknowledged while the core is in reset. Register accesses
   are served during the sweep.
+* An access completes at the ``reg_clk`` edge at which ``reg_ack`` rises. If
+  ``rst_n`` falls before that edge, the access is held and served after the
+  reset. A fall within the edge's setup time may count as before or after
+  it, but the register port takes it the same way for ``reg_ack``, the
+  request to the core and ``reg_rdata``.
 * The first access after ``reg_rst_n`` rises is acknowledged within 16
   ``reg_clk`` cycles of its ``reg_req`` rising, and one pending during a core
   reset within 8 after ``rst_n`` rises.
@@ -851,11 +856,12 @@ Minimum lengths
        (1 cycle). In these 6 cycles the core side of the register handshake,
        the words in flight on the status lanes and the take bus, and every
        buffer are cleared. A second synchronizer of ``rst_n``, on
-       ``reg_clk``, also asserts at once and, outside ``test_mode``, releases
-       two ``reg_clk`` edges after ``rst_n`` rises. Until then the register
-       port ignores the core's acknowledge, which the core has dropped by
-       then. The rest is margin, which also covers one more
-       reset station in the north channel should placement need it.
+       ``reg_clk``, also asserts at once and releases two ``reg_clk`` edges
+       after ``rst_n`` rises, in ``test_mode`` as well. Until then the
+       register port raises no ``reg_ack``, and the core has dropped its
+       acknowledge from before the reset by then. The rest is margin, which
+       also covers one more reset station in the north channel should
+       placement need it.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - The pin is asynchronous (1 cycle), and the register port side takes
@@ -864,4 +870,6 @@ Minimum lengths
        which the register side waits for after the reset. The rest is
        margin.
 
-In ``test_mode`` every reset synchronizer passes its reset pin straight through.
+In ``test_mode`` every reset synchronizer passes its reset pin straight through,
+except the register port's copy of the core reset, which drives no reset
+pin.

@@ -72,9 +72,12 @@ and the issue stage that collects the bank lanes.
   four-phase handshake. The request and the acknowledge each cross through a
   two-flop synchronizer, and ``reg_rdata`` crosses as data qualified by the
   acknowledge. A copy of the core reset synchronizer on ``reg_clk`` tells the
-  register side that the core is in reset from the moment ``rst_n`` falls. The
-  register side then ignores the acknowledge and holds a pending access, which
-  the core serves again after the reset.
+  register side that the core is in reset from the moment ``rst_n`` falls,
+  with its test-mode bypass off. Only ``reg_ack`` samples it, so an access
+  completes at the edge at which ``reg_ack`` rises or stays pending, and the
+  core serves it again after the reset. The request falls one edge after
+  ``reg_ack`` rises, and ``reg_rdata`` is selected by ``reg_ack`` between the
+  read data register and a held copy of what it showed.
 
 Bank
 ====
