@@ -30,6 +30,17 @@ expect_failure() {
 # RESET SIMULATION
 expect_failure reset_sweep_set_unreset bash scripts/reset_sim.sh --patch tests/cases/reset_sweep_set_unreset.patch
 
+# REGISTER PORT TIMING
+# The ECO's patch with the request sampling the core reset on a path of its own, so that a fall
+# of rst_n just before an edge can reach request and reg_ack differently.
+sed -f tests/cases/reg_port_request_masked.sed eco/rtl.patch > "$out/reg_port_request_masked.patch"
+if cmp -s eco/rtl.patch "$out/reg_port_request_masked.patch"; then
+  echo "case reg_port_request_masked: the edit does not apply to eco/rtl.patch"
+  failed=1
+else
+  expect_failure reg_port_request_masked bash eco/reg_port_timing/run.sh "$out/reg_port_request_masked.patch"
+fi
+
 # SCAN SHIFT
 database=${CASE_DB:-build/cpe_bank/placed.odb}
 SCAN_DATABASE=$database SCAN_NETLIST=$out/cpe_bank.v \
