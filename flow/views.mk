@@ -151,7 +151,8 @@ doc/pins_cpe.rst: $(STAMPS)/pins_cpe.sha
 pin-orders: doc/pins_cpe_bank.rst doc/pins_cpe.rst
 
 # PORT BUDGETS
-# Read from the sign-off command's outputs of both levels, so make signoff comes first.
+# Read from the sign-off command's outputs of both levels, the top's from the register port
+# ECO's run, so make signoff comes first.
 budgets:
-	BUDGET_COMMIT=$$(git rev-parse --short HEAD) sta -no_init -exit scripts/port_budgets.tcl
+	BUDGET_COMMIT=$$(git rev-parse --short HEAD) BUDGET_TOP=cpe_eco-full sta -no_init -exit scripts/port_budgets.tcl
 
