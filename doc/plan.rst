@@ -633,8 +633,11 @@ Clocks and resets
   behind wrappers. A clock gate opens on ``scan_en`` and during reset.
 * ``rst_n`` and ``reg_rst_n`` each have a synchronizer at the west end with
   asynchronous assertion and synchronous release, and ``rst_n`` has a second
-  one on ``reg_clk`` for the register port. The synchronizer flops are the
-  only non-scan flops. Every other flop has a synchronous reset or none.
+  one on ``reg_clk`` for the register port, whose output only ``reg_ack``
+  samples. With ``test_mode`` at 1 the first two pass their pin straight
+  through, and the register port's copy still releases on ``reg_clk``. The
+  synchronizer flops are the only non-scan flops. Every other flop has a
+  synchronous reset or none.
 * The core reset goes through two pipeline flops in the north channel to
   every partition's ``rst_n`` pin and is registered once more inside. The top
   logic and the qh registers take their reset at the same depth, so the whole
