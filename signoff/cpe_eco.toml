@@ -24,10 +24,10 @@ except = ["u_core_reset_reg_sync.stage*", "u_reg_port.rdata_held*"]
 reason = "the repair adds the register port's copy of the core reset synchronizer, the held copy of reg_rdata and their gates; every cell of the release stays in place, and the new flops join the reg_clk tree"
 
 # ECO SIZE
-# Synchronizer 5, handshake 2, read data shown 3 a bit, and 6 buffers for the select and reset.
+# Synchronizer 5, handshake 2, read data shown 4 a bit, and 6 buffers for the select and reset.
 [[goal]]
 figure = "cells_added"
-max = 109
+max = 141
 
 [[goal]]
 figure = "cells_removed"

@@ -213,9 +213,10 @@ join_pin $request_next A $ack_low
 join_pin $request_hold A2 $acknowledge_low
 
 # READ DATA SHOWN
-# Each bit of reg_rdata keeps its flop, inverter and output buffer. The inverter now takes the
-# select of reg_ack between the flop and a held copy, which samples what the port shows. The
-# held flop follows its bit's flop in the scan chain.
+# Each bit of reg_rdata keeps its flop, inverter and output buffer. The inverter also feeds the
+# flop's own hold input, so it stays on the flop. A new inverter takes the select of reg_ack
+# between the flop and a held copy, which samples what the port shows, and drives the output
+# buffer. The held flop follows its bit's flop in the scan chain.
 set bits {}
 for {set bit 0} {$bit < 32} {incr bit} {
   set data_flop [find_one "u_reg_port.reg_rdata\[$bit\]" SDFH*]
@@ -261,10 +262,30 @@ foreach member $bits {
   set held [add_inst SDFHx1_ASAP7_75t_L "u_reg_port.rdata_held\\\[$bit\\\]\$_SDFF_PN0_"]
   set select [add_inst AO22x1_ASAP7_75t_R "u_reg_port.rdata_select\\\[$bit\\\]"]
   set held_reset [add_inst AND2x2_ASAP7_75t_R "u_reg_port.rdata_held_reset\\\[$bit\\\]"]
-  set shown [pin_net $inverter Y]
+  set shown_inverter [add_inst INVx1_ASAP7_75t_R "u_reg_port.rdata_shown_inverter\\\[$bit\\\]"]
+  set kept [pin_net $inverter Y]
+  set shown [add_net "u_reg_port.rdata_shown\\\[$bit\\\]"]
   set shown_low [add_net "u_reg_port.rdata_shown_low\\\[$bit\\\]"]
   set held_low [add_net "u_reg_port.rdata_held_low\\\[$bit\\\]"]
   set held_next [add_net "u_reg_port.rdata_held_next\\\[$bit\\\]"]
+
+  # The old inverter's loads: the flop's next-state gate stays, the output buffer moves.
+  set data_next [driver [pin_net $data_flop D]]
+  set port_loads {}
+  set hold_loads 0
+  foreach iterm [$kept getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$iterm getInst] eq $data_next} {
+      incr hold_loads
+    } else {
+      lappend port_loads $iterm
+    }
+  }
+  if {$hold_loads != 1 || [llength $port_loads] != 1 || [llength [$kept getBTerms]] != 0} {
+    error "ECO: [$kept getName] has $hold_loads hold loads, [llength $port_loads] other loads and [llength [$kept getBTerms]] ports"
+  }
 
   # !shown = reg_ack ? !reg_rdata : !rdata_held
   join_pin $select A1 $buffered(ack_high,$half)
@@ -272,7 +293,11 @@ foreach member $bits {
   join_pin $select B1 $buffered(ack_low,$half)
   join_pin $select B2 $held_low
   join_pin $select Y $shown_low
-  join_pin $inverter A $shown_low
+  join_pin $shown_inverter A $shown_low
+  join_pin $shown_inverter Y $shown
+  foreach iterm $port_loads {
+    join_pin [$iterm getInst] [[$iterm getMTerm] getName] $shown
+  }
 
   join_pin $held_reset A $shown
   join_pin $held_reset B $buffered(reset,$half)
@@ -289,7 +314,7 @@ foreach member $bits {
   join_pin $held QN $held_low
 
   set location [$data_flop getLocation]
-  foreach inst [list $held $select $held_reset] {
+  foreach inst [list $held $select $held_reset $shown_inverter] {
     start_at $inst [lindex $location 0] [lindex $location 1]
   }
 }
