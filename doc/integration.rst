@@ -577,7 +577,10 @@ shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
 100 MHz. ``scan_en`` also opens every clock gate. Scan ports are timed to
 3 ns in shift mode. The counts below come from the Verilator shift
 simulation (``scripts/scan_shift.sh``) on the final databases of the c577842
-run, which passed 5,378 bits through each of the ten chains.
+run, which passed 5,378 bits through each of the ten chains, but for chain
+9. The register port ECO splices a held flop behind each of the 32 read
+data flops there, which makes 89 by its script; no shift simulation has yet
+run on the mended ECO's database.
 
 .. list-table::
    :header-rows: 1

@@ -510,6 +510,16 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,369
+   * - `register-port-reset-window`_
+     - cpe
+     - b8991bc
+     - second register port ECO in the eleventh make signoff, routed; equiv and rtl fail
+     - +9.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 5,388
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference
@@ -544,3 +554,4 @@ views indexed by slew and the top rebuilt on them are in `views-slew`_.
 .. _flat-edges: flat-edges.rst
 .. _views-slew: views-slew.rst
 .. _register-port-eco: register-port-eco.rst
+.. _register-port-reset-window: register-port-reset-window.rst

@@ -2,6 +2,10 @@
 Register port ECO
 ==================
 
+This is the first repair, whose patches and script now stand in
+``eco/superseded/`` and run as the live ones at d657109. The second repair
+is in ``register-port-reset-window``.
+
 A register access pending over a reset of ``rst_n`` alone could be
 acknowledged with its pre-reset result. The core side raises its acknowledge
 in the cycle after it makes the access, and only the core reset clears it,

@@ -16,13 +16,17 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 The design counts as signed off only when one clean `make signoff` gives
 SIGNOFF PASS at every level and every own script passes.
 
-The current top is release 1.2's layout with the register port ECO
-(495142f). A register access pending over a reset of `rst_n` alone is now
-held and served after the reset, with the new state, and no access is
-acknowledged while `rst_n` is low. The ECO's sign-off gave SIGNOFF PASS (30
-passed), and every own script on it passed but the same edge comparison
-that 1.2 misses (see Register port ECO below). No clean `make signoff` has yet run with the ECO
-in it, so the ECO is not signed off either.
+The current top is release 1.2's layout with the register port ECO in its
+second form: `reg_ack` alone samples the core reset, so an access pending
+over a reset of `rst_n` alone completes once, before the reset with its old
+result or after it with the new state, also with `test_mode` at 1 (see
+Register port ECO below). It is **not signed off**. The one clean `make
+signoff` with it, from b8991bc, passed the partition and the release's top,
+but the ECO's database failed the equivalence and RTL checks: the layout
+script had moved the read data register's own hold input onto the shown
+word. The script is mended (14d3a14), and the mended ECO's netlist,
+legalized but not routed, passes both checks. It has not yet been routed
+and judged in full, and no clean run has yet been made with it.
 
 Release 1.2 is the layout of 51f836a. Its clean run gave SIGNOFF PASS at
 both levels, also with `signoff run --release`, and every own script passed
@@ -153,55 +157,52 @@ not change (`scripts/layout_image.tcl`).
 ### Register port ECO
 
 The repair is a functional ECO on release 1.2's final top database
-(`runs/register-port-eco.rst`). The frozen RTL and testbench stay as they
-are. `eco/rtl.patch` adds a copy of the core reset synchronizer on
-`reg_clk`, through which the register port ignores the acknowledge while the
-core is in reset. `eco/tb.patch` restores the testbench's register monitor
-and lane order check to the interface rules and adds a sweep of minimum
-core resets across the register handshake. `make eco` applies both to a
-copy, synthesizes it as the equivalence reference and runs
-`flow/eco/register_port.tcl` on the release's final database, which adds
-eight cells near the register port and routes the changed nets again.
-`signoff/cpe_eco.toml` judges the result with the top's limits, a
-`[frozen]` table against the release's database and its own size goals.
+(`runs/register-port-reset-window.rst`). The frozen RTL and testbench stay
+as they are, so `make` still rebuilds release 1.2's databases.
 
-The figures below come from one build of 495142f. `make top-final
-NUM_CORES=11` rebuilt both levels from an empty `build/` (partition ODB
-f0231966c6db10ae, top ODB 3d57a70482afc088, equal to 1.2's), `make eco`
-made the ECO, and the sign-off and own steps of `scripts/signoff.sh` were
-run one by one on that build.
+* `eco/rtl.patch` adds a copy of the core reset synchronizer on `reg_clk`
+  with its test-mode bypass off, which only `reg_ack` samples. An access
+  completes at the edge at which `reg_ack` rises, or stays pending and is
+  served after the reset. The request to the core falls one edge after
+  `reg_ack` rises, and `reg_rdata` shows the read data register while
+  `reg_ack` is 1 and a held copy of what it showed otherwise.
+* `eco/tb.patch` adds to `reset_core` the sweep of a minimum `rst_n` over a
+  pending access with `test_mode` at 1, and checks `reg_rdata` after
+  `reg_rst_n`.
+* `eco/reg_port_timing/run.sh` simulates the port and its synchronizers
+  mapped to gates with delays, with `rst_n` falling in 1 ps steps across
+  the edge at which an access completes, followed by a second access.
+* `flow/eco/register_port.tcl` (`make eco`) adds 141 cells to the
+  release's final database: the synchronizer, two handshake gates, four
+  cells for each bit of the read data (select, inverter, held scan flop,
+  reset gate) and six buffers. Each held flop is spliced into scan chain 9
+  behind its bit's flop, 32 more flops in that chain. The two synchronizer
+  flops are not scan flops.
+* `signoff/cpe_eco.toml` judges the result with the top's limits, a
+  `[frozen]` table against the release's database and its own size goals.
 
 | Check | Measured | Run |
 |---|---|---|
-| Bench on the patched sources | 12 runs pass, 12.1 s; on the frozen RTL `reset_core` fails at 12 of 27 points of each access | `signoff cpe_eco`, bench |
-| Coverage, mutants | 99.8% lines, 99.3% branches; 30 of 30, 20 of 20 | `signoff cpe_eco` |
-| Equivalence with the patched RTL's netlist, crossings | pass (the new synchronizer listed as a reset crossing) | `signoff cpe_eco` |
-| Frozen against 1.2's database | 8 cells added, 0 moved, removed or resized; ports, placement, clock tree, pins and outline kept | `signoff cpe_eco`, frozen and goals |
-| Top setup SS, hold FF | setup +9.5 ps; hold +9.1 ps in func, +9.0 ps in shift; recovery +280.7 ps at the new synchronizer; removal +16.6 ps | `signoff cpe_eco` |
-| DRC, LVS, routing, IR | clean; IR drop 1.59% at 240.0 mW | `signoff cpe_eco` |
-| Flat timing | setup +5.9 ps at SS, hold +8.1 ps at FF, both modes | `scripts/flat_timing.tcl` |
-| Edges against flat timing | func and shift at FF pass; **shift at SS +6.2 ps at `scan_out[5]`, fails as in 1.2** | `scripts/flat_timing.tcl` with `FLAT_EDGES` |
-| Partition | SIGNOFF PASS, 29 passed (unchanged database) | `signoff cpe_bank` |
-| Own checks | reset simulation, spares, `check_top.tcl` (SLVT 1,130 of 35,518), pin order and the top's scan shift pass | `scripts/signoff.sh` steps |
-| Sign-off verdict | **SIGNOFF PASS, 30 passed**; a first run, started before the partition's own run had ended, failed only `levels` | `signoff cpe_eco` |
+| Bench, `reset_core` with `test_mode` at 1 | the first repair's RTL fails 3 accesses (a read acknowledged 18.9 ns after the fall returned 0000000a); the new RTL passes 16 of 16 runs | `signoff cpe_eco --only design,bench` on a copy with `eco/superseded/rtl.patch`; `signoff cpe_eco`, eleventh run |
+| Gate-level port timing | the first repair fails 729 of 6,012 points (falls 61 to 84 ps before the edge with fixed delays); the new RTL passes all | `eco/reg_port_timing/run.sh` |
+| Partition, release top | SIGNOFF PASS, 28 and 29 passed; ODB and GDS equal to 1.2's | `signoff cpe_bank`, `signoff cpe`, eleventh run |
+| ECO of b8991bc (109 cells) | **SIGNOFF FAIL**, 28 passed; equiv (88 registers) and rtl (1,177 registers) fail, because the read data register's hold input had moved onto the shown word | `signoff cpe_eco`, eleventh run |
+| The same, other checks | bench 16 of 16, mutants, gatesim, crossings (9 items, the new synchronizer a reset crossing), frozen (109 added, none moved), setup +9.5 ps at SS, hold +9.8 ps at FF in func and +7.6 ps in shift, DRC, LVS, routing, IR pass | `signoff cpe_eco`, eleventh run |
+| ECO of 14d3a14 (141 cells), legalized, not routed | equiv 6 of 6, rtl 6 of 6 | `signoff cpe_eco --only equiv,rtl` |
 
-ECO checksums: top ODB 34f08e43995df477, GDS 08a5de71bd093630. The
-hand-off views, budgets and port clock tables were not written again from
-the ECO's database and still describe 1.2. The ECO stage repeats
-bit for bit, shown once: `make eco NUM_CORES=11` in a second checkout of
-495142f, on a copy of the base build, gave the same ODB and GDS.
+Still to run on the mended ECO: the route, its full sign-off, flat timing
+and own checks, and one clean `make signoff`. The hand-off views, budgets
+and port clock tables in `doc/` still describe release 1.2. The edge
+comparison in shift mode at SS fails as in 1.2 (`signoff/pending`).
 
-Left open after the ECO, in `signoff/pending` and the design review
-(E1, E2): `rst_n` falling within tens of ps before the `reg_clk` edge at
-which an access completes can leave the register port with `reg_ack` and
-`request` both high, and with `test_mode` at 1 the new synchronizer's bypass
-lifts too early for a minimum-length reset. Both were found by working
-cases through the repaired port, outside the bench.
-
-`scripts/scan_out_buffers.tcl` (the trial buffers at the partitions'
-`scan_out` pins) runs by hand on the top's final database of 51f836a's
-layout, and `flow/eco/register_port.tcl` runs in `make eco` on the final
-database of 51f836a's layout, which 495142f rebuilds unchanged.
+Superseded scripts and patches stay in the tree outside the build and CI.
+`eco/superseded/rtl.patch`, `eco/superseded/tb.patch` and
+`eco/superseded/register_port.tcl` are the first repair, and run as
+`eco/rtl.patch`, `eco/tb.patch` and `flow/eco/register_port.tcl` at
+d657109 (`make eco`), on release 1.2's final database. Its records are in
+`runs/register-port-eco.rst`. `scripts/scan_out_buffers.tcl` (the trial
+buffers at the partitions' `scan_out` pins) runs by hand on the top's final
+database of 51f836a's layout.
 
 ### Release 1.1
 
