@@ -156,8 +156,11 @@ $(CPE_BUILD)/routed.odb: $(CPE_BUILD)/detail_routed.odb $(STAMPS)/cpe_route_repa
 
 # FINAL DATABASE, SPEF AND GDS
 # The GDS takes the partition's own GDS for all eight copies.
+# The stamp reads the partition's GDS, which is copied with its LEF, so it waits for that copy
+# and hashes the same files in every make, sub-makes included.
 CPE_BANK_GDS ?= $(CPE_ABSTRACT)/cpe_bank.gds
-$(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl flow/cpe/rename.tcl flow/common/gds_dates.py $(wildcard $(CPE_BANK_GDS))))
+$(eval $(call stamp,cpe_final,flow/cpe/final_rc.tcl flow/cpe/rename.tcl flow/common/gds_dates.py $(CPE_BANK_GDS)))
+$(STAMPS)/cpe_final.sha: $(CPE_ABSTRACT)/cpe_bank.lef
 
 top-final: $(CPE_BUILD)/final.odb
 
