@@ -579,8 +579,10 @@ shift with ``scan_en`` at 1 and ``test_mode`` at 1, with every clock at
 simulation (``scripts/scan_shift.sh``) on the final databases of the c577842
 run, which passed 5,378 bits through each of the ten chains, but for chain
 9. The register port ECO splices a held flop behind each of the 32 read
-data flops there, which makes 89 by its script; no shift simulation has yet
-run on the mended ECO's database.
+data flops there, which makes 89. A shift simulation of chain 9 alone on the
+mended ECO's database, routed on the build of the eleventh ``make signoff``,
+passed 289 bits through its 89 flops (run record *Register port ECO,
+second repair*, Mended ECO, routed).
 
 .. list-table::
    :header-rows: 1

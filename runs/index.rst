@@ -520,6 +520,16 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,388
+   * - `register-port-reset-window`_
+     - cpe
+     - 14d3a14
+     - mended second ECO on the eleventh run's build, routed at 4 threads; SIGNOFF PASS
+     - +9.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,390
 
 The hand-off timing models have a record of their own,
 `views-calibration`_, since that run builds no layout. So does the reference

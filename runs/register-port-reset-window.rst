@@ -126,7 +126,8 @@ Clean run (eleventh ``make signoff``)
   final stamp once the partition's GDS existed, so it rebuilt the top's
   final stage (same ODB) and ran the ECO a second time (same GDS
   2b3856bca8303cce; the ODB's checksum differed, 3ff70b60b4ecd739 then
-  671e08a4fb194782, and was not examined).
+  671e08a4fb194782, and was not examined). From 458e5d3 the stamp hashes
+  the partition's GDS in every make and waits for its copy.
 * ``signoff cpe_bank``: SIGNOFF PASS, 28 passed. ``signoff cpe``: SIGNOFF
   PASS, 29 passed. Flat timing passed in both modes (hold +8.1 ps at FF).
   The edge comparison failed in shift mode at SS only, +6.2 ps at
@@ -172,13 +173,67 @@ max displacement 1.4 um) was judged by ``signoff run signoff/cpe_eco.toml
   PASS  equiv        6 of 6 items passed, 69 s
   PASS  rtl          6 of 6 items passed, 131 s
 
+Mended ECO, routed
+==================
+
+The eleventh run's build was kept, its checkout moved to ee7722b (the
+script of 14d3a14, no other layout input changed), and ``make eco
+NUM_CORES=4`` rebuilt only the ECO, on cores 11 to 14 beside the twelfth
+run. Its input was the top's final database of that build, ODB
+3d57a70482afc088 and GDS 41c8a91c523924be, equal to release 1.2's.
+
+* The script added 141 cells, took out 1,080 fill cells, touched 220 nets
+  and took up the wires of 79. Detailed routing went from 277 violations
+  after the first pass to 0 in seven passes, and 1,036 fill cells went back
+  in. ECO ODB e3814dcd10bc9465, GDS d0008da02b439239.
+* ``signoff run signoff/cpe_eco.toml -j 4`` (about 90 min): **SIGNOFF PASS
+  cpe_eco: 31 passed**; not applicable: antenna, rebuilt, faults. equiv 6
+  of 6 and rtl 6 of 6; bench 16 of 16; mutants 100% of all and of control;
+  frozen 141 cells added, none removed, resized or moved, the clock tree,
+  ports, pins and outline unchanged; crossings 9 of 9 (``rst_n`` to
+  ``u_core_reset_reg_sync`` a reset crossing, 585 crossings in all).
+* Timing: setup +9.5 ps at SS (``u_issue.lane_trim_id[27]`` to
+  ``u_issue.gen_lane[4].u_lane.entry_word[2][0]``, as in the release);
+  hold at FF +9.9 ps in func (``u_reg_port.rdata_held[13]`` to
+  ``u_reg_port.reg_rdata[27]/SI``) and +6.6 ps in shift (``scan_in[9]`` to
+  ``u_reg_port.reg_rdata[18]/SI``); recovery +286.1 ps at SS at
+  ``u_core_reset_reg_sync.stage[1]``; removal +18.1 ps at FF; worst slew
+  268.9 ps; port skew 42.0 ps on ``clk`` and 6.5 ps on ``reg_clk`` at FF.
+  The shift hold is 1.0 ps below the first ECO's +7.6 ps on the same
+  path, and 2.2 ps below the release top's +8.8 ps.
+* IR drop 1.59% (VSS, inside ``u_bank2``), DRC 0, LVS and routing pass.
+* ``scripts/scan_shift.sh --top cpe --chain 'scan_in[9]:scan_out[9]'`` on
+  the ECO database: 89 flops, inverting, 289 bits compared, 0 wrong.
+* ``scripts/port_clock.tcl`` with ``PORT_CLOCK_TOP`` on this run: PASS;
+  86 port registers on ``reg_clk`` at 147.6 ps mean at SS, the two flops of
+  ``u_core_reset_reg_sync`` at 144.2 ps.
+* Flat timing of both levels (``scripts/flat_timing.tcl`` with
+  ``FLAT_TOP`` on this run, 4 threads): PASS in both modes at both corners.
+  Setup +5.9 ps at SS in func (inside a partition, as in the release), hold
+  +8.1 ps at FF in func and +6.6 ps at FF in shift. The edge comparison
+  passed in func at SS (+2.0 ps) and FF (+2.8 ps) and in shift at FF
+  (+4.8 ps), and failed in shift at SS with +6.2 ps at ``scan_out[5]``, the
+  release's figure (``signoff/pending``, ``flat_edges``).
+* Own checks on this build: ``scripts/reset_sim.sh --source
+  build/eco/source`` PASS; ``eco/reg_port_timing/run.sh`` PASS, 6,012
+  points; ``scripts/check_spares.tcl`` PASS, 272 spares; ``scripts/check_top.tcl``
+  PASS, SLVT 1,130 of 35,651 cells (3.2%); ``scripts/pin_order.tcl`` equal
+  to ``doc/pins_cpe.rst`` but for the checksum line.
+
+This build ran at 4 threads, and the clean run at 11, so the twelfth run's
+ECO is expected to route differently in detail. Its figures below are the
+ones that count.
+
 Not run
 =======
 
-* The mended ECO has not been routed, and its full sign-off, flat timing,
-  own checks (scan shift of chain 9 included) and a clean ``make signoff``
-  with it have not run.
-* The hand-off views, budgets and port clock tables were not written from
-  a passing ECO database, and ``doc/`` still gives release 1.2's.
-* ``runs/signoff.csv`` keeps the first repair's ECO figures, since the
-  eleventh run's ECO failed.
+* No clean ``make signoff`` has yet finished with the mended ECO. A twelfth
+  run, of 458e5d3, was started on cores 0 to 10 and had not finished when
+  this record was written.
+* The hand-off views, budgets and port clock tables in ``doc/`` are not yet
+  written from a clean run's ECO database. ``doc/budgets.rst`` still gives
+  release 1.2's figures and the port clock table in the integration notes
+  release 1.0's.
+* Of the shift simulations only chain 9 ran on the mended ECO; the ten
+  chains run in the clean run.
+* ``runs/signoff.csv`` keeps the first repair's ECO figures.

@@ -20,13 +20,16 @@ The current top is release 1.2's layout with the register port ECO in its
 second form: `reg_ack` alone samples the core reset, so an access pending
 over a reset of `rst_n` alone completes once, before the reset with its old
 result or after it with the new state, also with `test_mode` at 1 (see
-Register port ECO below). It is **not signed off**. The one clean `make
-signoff` with it, from b8991bc, passed the partition and the release's top,
-but the ECO's database failed the equivalence and RTL checks: the layout
-script had moved the read data register's own hold input onto the shown
-word. The script is mended (14d3a14), and the mended ECO's netlist,
-legalized but not routed, passes both checks. It has not yet been routed
-and judged in full, and no clean run has yet been made with it.
+Register port ECO below). It is **not signed off**, because no clean `make
+signoff` has yet finished with it. The one clean run with the ECO, from
+b8991bc, passed the partition and the release's top, but the ECO's database
+failed the equivalence and RTL checks: the layout script had moved the read
+data register's own hold input onto the shown word. The script is mended
+(14d3a14). Routed at 4 threads on that run's build, the mended ECO gives
+**SIGNOFF PASS cpe_eco, 31 passed**, and its flat timing and own checks
+pass but for the edge comparison in shift mode at SS, which fails as in
+1.2. A clean run of 458e5d3 was started and has not finished at this
+commit.
 
 Release 1.2 is the layout of 51f836a. Its clean run gave SIGNOFF PASS at
 both levels, also with `signoff run --release`, and every own script passed
@@ -189,11 +192,14 @@ as they are, so `make` still rebuilds release 1.2's databases.
 | ECO of b8991bc (109 cells) | **SIGNOFF FAIL**, 28 passed; equiv (88 registers) and rtl (1,177 registers) fail, because the read data register's hold input had moved onto the shown word | `signoff cpe_eco`, eleventh run |
 | The same, other checks | bench 16 of 16, mutants, gatesim, crossings (9 items, the new synchronizer a reset crossing), frozen (109 added, none moved), setup +9.5 ps at SS, hold +9.8 ps at FF in func and +7.6 ps in shift, DRC, LVS, routing, IR pass | `signoff cpe_eco`, eleventh run |
 | ECO of 14d3a14 (141 cells), legalized, not routed | equiv 6 of 6, rtl 6 of 6 | `signoff cpe_eco --only equiv,rtl` |
+| ECO of 14d3a14 (141 cells), routed at 4 threads on the eleventh run's build | **SIGNOFF PASS**, 31 passed: equiv 6 of 6, rtl 6 of 6, bench 16 of 16, mutants 100%, frozen (141 added, none moved, removed or resized), crossings 9 of 9, setup +9.5 ps at SS, hold +9.9 ps at FF in func and +6.6 ps in shift, recovery +286.1 ps, DRC, LVS, routing, IR 1.59% | `signoff cpe_eco -j 4` (`runs/register-port-reset-window.rst`, Mended ECO, routed) |
+| The same, flat timing and own checks | flat timing passes (setup +5.9 ps at SS, hold +6.6 ps at FF in shift); the edge comparison passes but in shift at SS, +6.2 ps at `scan_out[5]`; chain 9 shifts 289 bits through 89 flops; reset simulation, port timing (6,012 points), spares, `check_top` (SLVT 3.2%) and pin order pass | `scripts/flat_timing.tcl`, `scripts/scan_shift.sh` (chain 9 alone), own scripts |
 
-Still to run on the mended ECO: the route, its full sign-off, flat timing
-and own checks, and one clean `make signoff`. The hand-off views, budgets
-and port clock tables in `doc/` still describe release 1.2. The edge
-comparison in shift mode at SS fails as in 1.2 (`signoff/pending`).
+Still to run: one clean `make signoff` with the mended ECO, and from it the
+hand-off views, budgets and port clock tables. Until then `doc/budgets.rst`
+describes release 1.2 and the port clock table in `doc/integration.rst`
+release 1.0. The edge comparison in shift mode at SS fails as in 1.2
+(`signoff/pending`).
 
 Superseded scripts and patches stay in the tree outside the build and CI.
 `eco/superseded/rtl.patch`, `eco/superseded/tb.patch` and
