@@ -95,7 +95,12 @@ the ``clk`` pin. In the build of release 1.1 (725317d) it is
 ``u_issue.gen_lane[7].u_lane.entry_id[2][5]`` at 367.7 ps. The mean over
 every register of the engine, the partitions' included, stands earlier (by
 12.6 ps at FF in the 1.0 build), and from 1.1 on the inputs meet hold under
-either reference. The chip must clock the flops that talk to the engine
+either reference. In the register port ECO's database of 14d3a14, routed on
+the build of the eleventh ``make signoff`` (run record *Register port ECO,
+second repair*, Mended ECO, routed), it is
+``u_issue.gen_lane[1].u_lane.entry_word[0][46]`` at 556.6 ps at SS and
+``u_issue.lane_word[246]`` at 378.9 ps at FF, and the mean over every
+register stands 17.1 ps earlier at FF. The chip must clock the flops that talk to the engine
 about one insertion delay after the edge at the engine's ``clk`` pin, or
 budget the difference on its side. The table gives the insertion delay from
 each clock pin to the registers that capture the inputs and launch the
@@ -104,7 +109,7 @@ outputs of each interface, midway between early and late arrival, from
 "All links" is rx, db, qh, cq, cr and the register port together, and
 "every sink" is every flop and SRAM clock pin of the flat design.
 
-.. list-table:: Clock insertion delay at the port registers (ps), make signoff run of c577842
+.. list-table:: Clock insertion delay at the port registers (ps), register port ECO of 14d3a14 on the eleventh make signoff build
    :header-rows: 1
 
    * - Interface
@@ -121,164 +126,175 @@ outputs of each interface, midway between early and late arrival, from
    * - rx
      - ``clk``
      - 51
-     - 546.3
-     - 552.8
-     - 550.1
-     - 6.5
-     - 372.2
-     - 378.6
-     - 375.9
-     - 6.4
+     - 558.0
+     - 560.1
+     - 559.0
+     - 2.1
+     - 380.4
+     - 382.7
+     - 381.5
+     - 2.3
    * - db
      - ``clk``
      - 51
-     - 545.8
-     - 552.2
-     - 548.9
-     - 6.5
-     - 371.6
-     - 378.0
-     - 374.7
-     - 6.5
+     - 557.5
+     - 560.5
+     - 559.2
+     - 3.0
+     - 379.9
+     - 383.1
+     - 381.7
+     - 3.3
    * - qh
      - ``clk``
      - 50
-     - 528.4
-     - 551.0
-     - 533.9
-     - 22.5
-     - 331.3
-     - 349.2
-     - 336.2
+     - 532.4
+     - 559.8
+     - 541.9
+     - 27.3
+     - 336.9
+     - 354.8
+     - 342.9
      - 17.9
    * - cq
      - ``clk``
      - 64
-     - 539.7
-     - 552.7
-     - 548.6
-     - 13.0
-     - 368.2
-     - 378.4
-     - 374.4
-     - 10.3
+     - 555.8
+     - 559.5
+     - 557.9
+     - 3.6
+     - 378.8
+     - 382.6
+     - 381.0
+     - 3.8
    * - cr
      - ``clk``
      - 37
-     - 545.3
-     - 549.9
-     - 549.1
-     - 4.6
-     - 371.6
-     - 376.0
-     - 375.2
-     - 4.4
+     - 557.5
+     - 560.6
+     - 558.9
+     - 3.1
+     - 380.0
+     - 382.8
+     - 381.6
+     - 2.9
    * - register port
      - ``reg_clk``
-     - 54
+     - 86
      - 143.7
-     - 146.9
-     - 145.3
-     - 3.2
-     - 83.5
-     - 90.5
-     - 87.5
-     - 6.9
+     - 151.9
+     - 147.6
+     - 8.3
+     - 83.4
+     - 95.0
+     - 90.0
+     - 11.6
    * - ``rst_n`` synchronizer
      - ``clk``
      - 2
-     - 548.8
-     - 548.9
-     - 548.9
+     - 559.9
+     - 559.9
+     - 559.9
      - 0.0
-     - 374.5
-     - 374.5
-     - 374.5
+     - 382.1
+     - 382.1
+     - 382.1
+     - 0.0
+   * - ``rst_n`` synchronizer, register port copy
+     - ``reg_clk``
+     - 2
+     - 144.2
+     - 144.2
+     - 144.2
+     - 0.0
+     - 87.8
+     - 87.8
+     - 87.8
      - 0.0
    * - ``reg_rst_n`` synchronizer
      - ``reg_clk``
      - 2
      - 145.4
-     - 145.4
-     - 145.4
+     - 145.5
+     - 145.5
      - 0.0
-     - 88.9
-     - 88.9
-     - 88.9
+     - 89.1
+     - 89.2
+     - 89.2
      - 0.0
-   * - scan chain ends
-     - ``reg_clk``
-     - 2
-     - 146.4
-     - 146.8
-     - 146.6
-     - 0.4
-     - 90.2
-     - 90.5
-     - 90.3
-     - 0.3
    * - scan chain ends
      - ``clk``
      - 18
-     - 531.7
-     - 563.0
-     - 549.9
-     - 31.3
-     - 342.1
-     - 370.8
-     - 357.2
-     - 28.7
+     - 529.0
+     - 563.8
+     - 549.8
+     - 34.8
+     - 347.5
+     - 380.9
+     - 358.8
+     - 33.4
+   * - scan chain ends
+     - ``reg_clk``
+     - 2
+     - 150.4
+     - 151.8
+     - 151.1
+     - 1.4
+     - 93.4
+     - 94.8
+     - 94.1
+     - 1.5
    * - all links
      - ``clk``
      - 253
-     - 528.4
-     - 552.8
-     - 546.1
-     - 24.4
-     - 331.3
-     - 378.6
-     - 367.3
-     - 47.3
+     - 532.4
+     - 560.6
+     - 555.4
+     - 28.1
+     - 336.9
+     - 383.1
+     - 373.8
+     - 46.3
    * - all links
      - ``reg_clk``
-     - 54
+     - 86
      - 143.7
-     - 146.9
-     - 145.3
-     - 3.2
-     - 83.5
-     - 90.5
-     - 87.5
-     - 6.9
+     - 151.9
+     - 147.6
+     - 8.3
+     - 83.4
+     - 95.0
+     - 90.0
+     - 11.6
    * - every sink
      - ``clk``
-     - 28996
-     - 495.8
-     - 569.8
-     - 542.7
-     - 74.0
-     - 329.3
-     - 379.7
-     - 355.6
-     - 50.4
+     - 29140
+     - 513.2
+     - 576.9
+     - 553.0
+     - 63.7
+     - 336.9
+     - 389.2
+     - 361.8
+     - 52.3
    * - every sink
      - ``reg_clk``
-     - 59
+     - 95
      - 143.7
-     - 146.9
-     - 145.3
-     - 3.2
-     - 83.5
-     - 90.5
-     - 87.6
-     - 6.9
+     - 151.9
+     - 147.4
+     - 8.3
+     - 83.4
+     - 95.0
+     - 89.9
+     - 11.6
 
 The west and south links agree within 2 ps at both corners. On average the
-qh registers see the clock 16 ps earlier than the rx registers at SS and
-40 ps earlier at FF, so the scheduler's side of the qh link should be
-balanced to the qh row and not to the west links. In the same run the
+qh registers see the clock 17.1 ps earlier than the rx registers at SS and
+38.6 ps earlier at FF, so the scheduler's side of the qh link should be
+balanced to the qh row and not to the west links. On the same database the
 sign-off command held every port register to within 5% of the period of the
-top's mean clock arrival, with a worst port skew of 38.5 ps at FF in the
+top's mean clock arrival, with a worst port skew of 42.0 ps at FF in the
 functional mode.
 
 Register port

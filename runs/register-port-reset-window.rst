@@ -219,21 +219,52 @@ run. Its input was the top's final database of that build, ODB
   points; ``scripts/check_spares.tcl`` PASS, 272 spares; ``scripts/check_top.tcl``
   PASS, SLVT 1,130 of 35,651 cells (3.2%); ``scripts/pin_order.tcl`` equal
   to ``doc/pins_cpe.rst`` but for the checksum line.
+* ``scripts/port_budgets.tcl`` with ``BUDGET_TOP`` on this run wrote
+  ``doc/budgets.rst`` ("the build of ee7722b"): inputs' hold at FF +26.0 ps
+  for rx, qh and cr and +27.9 ps for db from the top's reference register,
+  +9.7 and +11.6 ps from the engine-wide mean; register port outputs
+  +60.3 ps; no endpoint below zero. The port clock table in the
+  integration notes is this run's ``scripts/port_clock.tcl`` output.
+* The views check of ``make views-check`` was started on this build and
+  stopped after 16 minutes, because its sessions and the twelfth
+  run's route repair together left 6 GB of the machine's 48 GB free. It
+  did not finish.
 
-This build ran at 4 threads, and the clean run at 11, so the twelfth run's
-ECO is expected to route differently in detail. Its figures below are the
-ones that count.
+This build ran at 4 threads and the twelfth run at 11. The twelfth run's
+ECO gave the same GDS, d0008da02b439239 (its ODB checksum,
+74711f577549752f, differs, as the two ECO databases of the eleventh run
+did).
+
+Twelfth clean run
+=================
+
+``make signoff NUM_CORES=11`` on a fresh clone of 458e5d3 with an empty
+``build/``, started 03:05 on cores 0 to 10, beside the work above on cores
+11 to 14:
+
+* The partition and the release's top rebuilt equal to release 1.2:
+  partition ODB f0231966c6db10ae, GDS 34089232faf232b8; top ODB
+  3d57a70482afc088, GDS 41c8a91c523924be. The top's final stage ran once;
+  the stamp of 458e5d3 kept the views' sub-make from running it again.
+* ``make eco`` gave ECO GDS d0008da02b439239 at 07:41.
+* ``scripts/signoff.sh`` started at about 08:00.
+* ``signoff cpe_bank``: SIGNOFF PASS, 28 passed. ``signoff cpe`` (the
+  release's top): SIGNOFF PASS, 29 passed. Flat timing of the release's top
+  passed in func at SS and FF and in shift at SS; the run had reached flat
+  timing in shift at FF at 08:44.
+* This record and the README were written then, with the run still going:
+  its edge comparison, ``signoff cpe_eco``, the ECO's flats and own checks,
+  the views check, the port clock and budget tables and both ten-chain scan
+  shifts have no result here.
 
 Not run
 =======
 
-* No clean ``make signoff`` has yet finished with the mended ECO. A twelfth
-  run, of 458e5d3, was started on cores 0 to 10 and had not finished when
-  this record was written.
-* The hand-off views, budgets and port clock tables in ``doc/`` are not yet
-  written from a clean run's ECO database. ``doc/budgets.rst`` still gives
-  release 1.2's figures and the port clock table in the integration notes
-  release 1.0's.
-* Of the shift simulations only chain 9 ran on the mended ECO; the ten
-  chains run in the clean run.
+* No clean ``make signoff`` has finished with the mended ECO (twelfth run
+  above).
+* The top's hand-off views and the views check have not been written or
+  run from the mended ECO's database. ``doc/budgets.rst`` and the port
+  clock table come from the development build above, whose GDS the twelfth
+  run repeats.
+* Of the shift simulations only chain 9 ran on the mended ECO.
 * ``runs/signoff.csv`` keeps the first repair's ECO figures.

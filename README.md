@@ -9,7 +9,7 @@ earliest service time first. It is built in ASAP7 at 893 MHz as top logic
 (`cpe`) at the west end of a strip and eight copies of one hardened partition
 (`cpe_bank`, three SRAMs each).
 
-![The routed strip: top logic at the west end, the north channel, and u_bank0 to u_bank7](doc/images/cpe_routed.png)
+![The routed strip with the register port ECO: top logic at the west end, the north channel, and u_bank0 to u_bank7](doc/images/cpe_routed.png)
 
 ## State
 
@@ -28,8 +28,9 @@ data register's own hold input onto the shown word. The script is mended
 (14d3a14). Routed at 4 threads on that run's build, the mended ECO gives
 **SIGNOFF PASS cpe_eco, 31 passed**, and its flat timing and own checks
 pass but for the edge comparison in shift mode at SS, which fails as in
-1.2. A clean run of 458e5d3 was started and has not finished at this
-commit.
+1.2. A clean run of 458e5d3 (twelfth) has given SIGNOFF PASS for the
+partition and the release's top and the same ECO GDS, and had not finished
+when this README was written.
 
 Release 1.2 is the layout of 51f836a. Its clean run gave SIGNOFF PASS at
 both levels, also with `signoff run --release`, and every own script passed
@@ -124,8 +125,8 @@ The final databases' SHA-256 digits from this run are: partition ODB
 f0231966c6db10ae, GDS 34089232faf232b8 (equal to 1.1's); top ODB
 3d57a70482afc088, GDS 41c8a91c523924be. The top of development build C2,
 built at 11 threads from the same partition database and equal views, has
-the same ODB and GDS (`runs/make-signoff.rst`, tenth run, Repeat). The port
-budget tables in `doc/budgets.rst` and the pin orders are from this build.
+the same ODB and GDS (`runs/make-signoff.rst`, tenth run, Repeat). The pin orders
+are from this build, and the ECO leaves them unchanged.
 
 Left open after 1.2, and written down:
 
@@ -153,7 +154,9 @@ Left open after 1.2, and written down:
   ports or at the SRAM pins that the design uses can change
   (`runs/mutants.rst`).
 
-The top's layout picture above is of the tenth run's final database. The
+The top's layout picture above, and `doc/images/cpe_routed_west.png` of its
+west end, are of the mended ECO's final database in the twelfth run (GDS
+d0008da02b439239, equal to the one routed on the eleventh run's build). The
 partition's picture in the plan is of the 1.1 build, since its layout did
 not change (`scripts/layout_image.tcl`).
 
@@ -194,12 +197,15 @@ as they are, so `make` still rebuilds release 1.2's databases.
 | ECO of 14d3a14 (141 cells), legalized, not routed | equiv 6 of 6, rtl 6 of 6 | `signoff cpe_eco --only equiv,rtl` |
 | ECO of 14d3a14 (141 cells), routed at 4 threads on the eleventh run's build | **SIGNOFF PASS**, 31 passed: equiv 6 of 6, rtl 6 of 6, bench 16 of 16, mutants 100%, frozen (141 added, none moved, removed or resized), crossings 9 of 9, setup +9.5 ps at SS, hold +9.9 ps at FF in func and +6.6 ps in shift, recovery +286.1 ps, DRC, LVS, routing, IR 1.59% | `signoff cpe_eco -j 4` (`runs/register-port-reset-window.rst`, Mended ECO, routed) |
 | The same, flat timing and own checks | flat timing passes (setup +5.9 ps at SS, hold +6.6 ps at FF in shift); the edge comparison passes but in shift at SS, +6.2 ps at `scan_out[5]`; chain 9 shifts 289 bits through 89 flops; reset simulation, port timing (6,012 points), spares, `check_top` (SLVT 3.2%) and pin order pass | `scripts/flat_timing.tcl`, `scripts/scan_shift.sh` (chain 9 alone), own scripts |
+| The same, port budgets and clock | inputs' hold at FF: rx, qh, cr +26.0 ps and db +27.9 ps from the top's reference register, +9.7 and +11.6 ps from the engine-wide mean; register port outputs +60.3 ps; worst port skew 42.0 ps on `clk` at FF | `scripts/port_budgets.tcl`, `scripts/port_clock.tcl` |
 
-Still to run: one clean `make signoff` with the mended ECO, and from it the
-hand-off views, budgets and port clock tables. Until then `doc/budgets.rst`
-describes release 1.2 and the port clock table in `doc/integration.rst`
-release 1.0. The edge comparison in shift mode at SS fails as in 1.2
-(`signoff/pending`).
+`doc/budgets.rst` (`scripts/port_budgets.tcl`) and the port clock table
+in `doc/integration.rst` (`scripts/port_clock.tcl`) are written from the
+mended ECO's database routed on the eleventh run's build, whose GDS the
+twelfth run repeats. The top's hand-off views and the views check have not
+yet run on a finished clean run with the mended ECO. Still to run: one
+clean `make signoff` to its end. The edge comparison in shift mode at SS
+fails as in 1.2 (`signoff/pending`).
 
 Superseded scripts and patches stay in the tree outside the build and CI.
 `eco/superseded/rtl.patch`, `eco/superseded/tb.patch` and
